@@ -1,0 +1,292 @@
+Coffeeberry projector slice: interface
+=======================================
+
+The slice is seen from outside through four AXI4-Stream ports on the core clock, an AHB-Lite slave on the fabric clock, two resets and the scan ports. This note gives every port, frame and register, and the outcome wherever two requests can meet on one address or resource. Arithmetic, geometry formats and the pipeline are in the plan (Coffeeberry projector slice: plan).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     -
+     - core clock, 666 ps
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     -
+     - fabric clock, 2.0 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - fabric reset, active low, released synchronously to ``hclk``
+   * - ``s_view_tdata[255:0]``, ``s_view_tvalid``, ``s_view_tlast``
+     - in
+     - ``clk``
+     - view-set frames (geometry header and, in backprojection, samples)
+   * - ``s_view_tready``
+     - out
+     - ``clk``
+     -
+   * - ``m_view_tdata[255:0]``, ``m_view_tvalid``, ``m_view_tlast``
+     - out
+     - ``clk``
+     - forward-projection results, one frame per view set
+   * - ``m_view_tready``
+     - in
+     - ``clk``
+     -
+   * - ``s_tile_tdata[255:0]``, ``s_tile_tvalid``, ``s_tile_tlast``
+     - in
+     - ``clk``
+     - tile commands and voxel columns
+   * - ``s_tile_tready``
+     - out
+     - ``clk``
+     -
+   * - ``m_tile_tdata[255:0]``, ``m_tile_tvalid``, ``m_tile_tlast``
+     - out
+     - ``clk``
+     - unloaded tiles
+   * - ``m_tile_tready``
+     - in
+     - ``clk``
+     -
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     - ``hclk``
+     -
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     -
+     - scan shift enable and chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     -
+     - chain outputs
+
+The streams follow AXI4-Stream: a beat moves in a cycle with ``tvalid`` and ``tready`` both high, ``tvalid`` never waits for ``tready``, and ``tdata``/``tlast`` hold while ``tvalid`` is high and ``tready`` low. Every stream output and every ``tready`` is driven from a register.
+
+Stream frames
+-------------
+
+View-set frame (s_view)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame holds one view set: four source positions of one view. It starts with seven header beats. A backprojection frame continues with 128 sample beats, so it has 135 beats. A forward-projection frame has only the header. ``tlast`` is set on the last beat.
+
+.. list-table:: Header beat 0 (control)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 0
+     - ``direction``: 0 backprojection, 1 forward projection
+   * - 2:1
+     - ``passes_log2``: forward projection issues every column in 2^passes_log2 passes (1, 2, 4 or 8). Must be 0 in backprojection
+   * - 3
+     - ``work_pair``: tile-buffer pair that holds the tile (0 pair A = T0/T1, 1 pair B = T2/T3)
+   * - 255:4
+     - reserved, ignored
+
+Header beats 1 to 6 hold twelve coefficient sets of 128 bits. Set ``f = 3p + q`` belongs to position ``p`` (0 to 3) and function ``q`` (0 channel ``u``, 1 row of plane 0 ``v0``, 2 row step per plane ``dv``). It lies in beat ``1 + f/2`` at bits ``[128(f mod 2) + 127 : 128(f mod 2)]``.
+
+.. list-table:: Coefficient set (128 bits)
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - bits
+     - name
+     - format
+     - weight
+   * - 23:0
+     - ``c0``
+     - signed, 16 fraction bits
+     - constant
+   * - 47:24
+     - ``cx``
+     - signed, 20 fraction bits
+     - times x
+   * - 71:48
+     - ``cy``
+     - signed, 20 fraction bits
+     - times y
+   * - 87:72
+     - ``cxx``
+     - signed, 22 fraction bits
+     - times x*x
+   * - 103:88
+     - ``cxy``
+     - signed, 22 fraction bits
+     - times x*y
+   * - 119:104
+     - ``cyy``
+     - signed, 22 fraction bits
+     - times y*y
+   * - 127:120
+     - reserved
+     -
+     - ignored
+
+Sample beats follow in backprojection. Beat ``7 + 32p + 2j + h`` carries the channel pair ``j`` (channels 2j and 2j+1, j = 0 to 15) of position ``p`` for the eight detector rows ``8h`` to ``8h + 7``. Its 32-bit slice ``k`` (bits ``[32k+31:32k]``) belongs to row ``8h + k``: bits 15:0 hold the sample of channel 2j and bits 31:16 that of channel 2j+1. Samples are signed 16-bit integers. Rows and channels count from the corner of the position's detector window (16 rows by 32 channels).
+
+A frame whose ``tlast`` does not fall on its last beat is counted in ERR_FRAME. If ``tlast`` comes early, the frame ends there and the samples not received keep whatever the bank held. If it is missing, the beats after the last one are discarded up to and including the next ``tlast``. The view set runs in both cases.
+
+Result frame (m_view)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every forward-projection view set sends one frame of 256 beats, in the order of the view sets. Beat ``64p + 4j + g`` carries the bins of position ``p``, channel pair ``j``, rows ``4g`` to ``4g + 3``. Its 64-bit slice ``k`` belongs to row ``4g + k``, with the bin of channel 2j in the low 32 bits and that of channel 2j+1 in the high 32 bits. Bins are signed 32-bit sums with eight fraction bits. ``tlast`` is set on beat 255.
+
+Tile commands (s_tile) and tiles (m_tile)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every s_tile frame starts with a command beat.
+
+.. list-table:: Command beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 1:0
+     - ``operation``: 0 load, 1 unload, 2 and 3 reserved (the frame is discarded and counted in ERR_FRAME)
+   * - 2
+     - ``pair``: 0 pair A (T0, T1), 1 pair B (T2, T3)
+   * - 255:3
+     - reserved, ignored
+
+A load frame continues with 256 column beats and has ``tlast`` on beat 256. An unload frame is the command beat alone, with ``tlast`` set, and the slice answers with one m_tile frame of 256 column beats, ``tlast`` on the last. Column beat ``n`` holds voxel column ``n = 16y + x`` of the tile (x, y from 0 to 15, raster order). Its 32-bit slice ``l`` is the voxel of lane ``l`` (plane ``l`` of the slab), a signed 32-bit value with eight fraction bits. Bits 127:0 are kept in T0 or T2 and bits 255:128 in T1 or T3. Slices of lanes at and above ``LANES`` are stored as given and are not processed, and a backprojection view set leaves them zero in the work pair. Length errors are handled as for view-set frames.
+
+Registers
+---------
+
+The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb_hresp`` always OKAY. A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Every access is a 32-bit access to the word at ``ahb_haddr[11:2]``, whatever ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` say. Addresses not listed read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x434201nn
+     - bits 7:0 hold ``LANES``
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ``enable``: view sets start only while it is 1. Bit 1 ``clear``: writing 1 clears VIEWSETS, the error counters and both performance counters once, and reads 0
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ``core_ready`` (the core is out of reset and the status words below are current), bit 1 ``busy`` (a view set is in flight), bit 2 ``forward`` (direction of the last view set started), bit 3 ``pending`` (a view-set header waits in the shadow table), bit 4 ``tile_busy`` (a tile operation is in progress)
+   * - 0x00C
+     - VIEWSETS
+     - RO
+     - 0
+     - view sets completed, 16 bits, wrapping
+   * - 0x010
+     - ERR_WINDOW
+     - RO
+     - 0
+     - lane-columns that fell outside the detector window, 16 bits, saturating
+   * - 0x014
+     - ERR_FRAME
+     - RO
+     - 0
+     - s_view and s_tile frames with a length or command error, 16 bits, saturating
+   * - 0x018
+     - ERR_STEP
+     - RO
+     - 0
+     - forward-projection columns that broke the step rules, 16 bits, saturating
+   * - 0x01C
+     - PERF_SWITCH
+     - RO
+     - 0
+     - largest position-switch latency in cycles since the last clear
+   * - 0x020
+     - PERF_VIEWSET
+     - RO
+     - 0
+     - cycles between the starts of the last two view sets, 16 bits, saturating
+   * - 0x100 to 0x17C
+     - APERTURE[0..31]
+     - reserved
+     - 0
+     - aperture weights of the final revision; read as zero and ignore writes in the base revision
+
+Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later. The worst case is given in the plan, section Clocks and resets. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value.
+
+Conflicts and order
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - AHB write to CTRL while a view set runs
+     - The view set in flight completes. ``enable`` = 0 stops the next view set from starting. A clear acts between two cycles of the running set and loses no event after it.
+   * - View-set frame arriving while the previous set still uses the shadow table
+     - ``s_view_tready`` stays low on the first header beat until the table is free, that is until the previous frame's view set has started.
+   * - Backprojection samples arriving while their bank half is still in use
+     - Frames go to the two halves in turn. ``s_view_tready`` stays low on the first sample beat until the half has no running view set and, after forward projection, has been unloaded.
+   * - Forward view set ready while its half still holds samples or unknown data (after reset or backprojection)
+     - The half is cleared first (64 cycles) and the view set then starts.
+   * - Forward result frame not yet taken on m_view when the next forward view set finishes
+     - The next set's bins stay in its half; the set after it waits until a half is free.
+   * - Tile command for a pair that a view set uses
+     - The command beat is taken. Its operation waits until no view set in flight uses the pair (forward projection uses the work pair, backprojection both pairs). From the cycle the command beat is taken, no new view set that uses the pair starts until the operation ends.
+   * - Tile load into the pair that forward projection does not use
+     - Proceeds at full rate beside the running view sets.
+   * - Tile command and view set ready to start in the same cycle on one pair
+     - The tile operation goes first.
+   * - Two tile commands
+     - Executed one after the other in arrival order; the second command beat is taken when the first operation ends.
+   * - Performance counters read while a view set runs
+     - A consistent copy from the last handshake is returned.
+   * - Write to a reserved APERTURE address
+     - Ignored; the read returns zero.
+
+Resets
+------
+
+Each reset may be asserted alone or with the other, in any cycle. Minimum lengths are: ``rst_n`` at least 16 ``clk`` cycles and 8 ``hclk`` cycles, ``hresetn`` at least 8 ``hclk`` cycles and 8 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The core stops at once. The stream ports take and give nothing (``s_view_tready``, ``s_tile_tready``, ``m_view_tvalid`` and ``m_tile_tvalid`` low) until the core is out of reset. A frame in progress is lost on every port, and an output frame ends without ``tlast``. Bank halves and tile buffers hold unknown data afterwards, so a forward view set clears its half first. Counters return to zero. The AHB slave keeps working, writes complete with OKAY, STATUS.core_ready reads 0, and the core takes the whole register image once after release.
+   * - ``hresetn`` alone
+     - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken.
+   * - both
+     - As ``rst_n``, with the registers at their reset values.
+
+During ``hresetn`` the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero.

@@ -1,0 +1,154 @@
+Coffeeberry projector slice: plan
+==================================
+
+The slice forward-projects or backprojects one tile of 16 x 16 voxel columns against the four flying-focal-spot source positions of a view. Each lane holds one z-plane of the slab, so a column is ``LANES`` voxels that share a detector channel and differ in detector row. The block is one flat level, ``coffeeberry``, on ASAP7 at 1.5 GHz, with 16 two-port row banks (fakeregfile_128x64) and four single-port tile buffers (fakeram_256x128). Ports, frames and registers are in the interface note (Coffeeberry projector slice: interface).
+
+Normal operation
+----------------
+
+The host loads a tile into a tile-buffer pair over s_tile, then streams view-set frames over s_view. A frame carries the geometry of four source positions and, in backprojection, their detector samples. For each view set the slice visits all 256 columns of the tile once per position, position-major, in serpentine order (x rising on even rows y, falling on odd ones), so consecutive columns are neighbours.
+
+- Backprojection reads the samples of a column's four detector neighbours in two rows for every lane, interpolates them and adds the value to the voxel's running sum. Sums ping-pong between the two tile-buffer pairs, one pass per position, and are back in the work pair after the fourth pass. The tile is unloaded over m_tile when the host asks.
+- Forward projection reads each voxel from the work pair, splits it into four bilinear contributions and adds them into the detector bins, which are held in the row banks. At the end of a view set the bins go out as one frame on m_view and the bank half is returned to zero.
+
+View sets run back to back. While one runs on one half of the row banks, the other half is loaded with the next set's samples (backprojection) or unloaded and cleared (forward projection), and the next header waits in the shadow geometry table.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - format
+   * - detector sample
+     - signed 16-bit integer
+   * - voxel, voxel sum, detector bin
+     - signed 32 bits, 8 fraction bits, sums taken modulo 2^32
+   * - coordinate ``u``, ``v``
+     - signed 32 bits, 24 fraction bits (8 integer bits), channel or row units relative to the window corner
+   * - interpolation weights ``fu``, ``fv``, ``w11``
+     - unsigned 8 bits, weight = value / 256
+   * - geometry coefficients
+     - as in the interface note, header beats 1 to 6
+
+Geometry
+--------
+
+For column (x, y) with x, y in 0 to 15, each function is evaluated exactly in 32-bit two's complement as::
+
+    S = c0 * 2^8 + (cx * x + cy * y) * 2^4 + (cxx * x*x + cxy * x*y + cyy * y*y) * 2^2
+
+which is the function in units of 2^-24. The channel is ``u = S_u``. Plane ``l`` has row ``v_l = S_v0 + l * S_dv``. A coordinate ``S`` is rounded to the weight grid as ``R = S + 2^15``, with integer part ``R >>> 24`` (arithmetic shift) and weight ``R[23:16]``. So ``c`` and ``fu`` come from ``u``, and ``r_l`` and ``fv_l`` from ``v_l``. The corner weight is ``w11 = (fu * fv + 128) >> 8``.
+
+The host fits the coefficients per view, position and tile as a second-order expansion about the tile centre. We keep the error of that fit below 1/1024 of a channel and a row over the tile. The quantisation of the coefficients adds at most 2^-17 + 15 * 2^-21 * 2 + 225 * 2^-23 * 3, about 1.0e-4, so the evaluated coordinate stays within 1/512 of the exact projection. The 8-bit weight then rounds it to the nearest 1/256, as both directions do alike.
+
+A lane-column is inside the window when ``0 <= c <= 30`` and ``0 <= r_l <= 14``. Outside it, backprojection adds zero to the voxel and forward projection drops the contributions, and ERR_WINDOW counts the lane-column. The host keeps every lane inside with the rows condition of the architecture: over the tile's columns at one position, ``floor(max(v0 + (LANES - 1) dv)) + 1 - floor(min v0) <= 15``, with the window's corner row at ``floor(min v0)``.
+
+Interpolation and splitting
+---------------------------
+
+Both directions use the same three weights on the same three multipliers (32 x 9 bits, two pipeline stages), so the forward and back projectors are exact transposes of each other.
+
+Backprojection of lane ``l`` with samples ``s00 = s(r, c)``, ``s01 = s(r, c+1)``, ``s10 = s(r+1, c)``, ``s11 = s(r+1, c+1)`` of its position::
+
+    d1 = s01 - s00        d2 = s10 - s00        d3 = s11 - s10 - s01 + s00
+    value = s00 * 256 + fu * d1 + fv * d2 + w11 * d3
+    sum   = sum + value
+
+Forward projection of voxel ``V``, where ``>>>`` is an arithmetic shift (floor)::
+
+    pu = (fu * V) >>> 8     pv = (fv * V) >>> 8     pw = (w11 * V) >>> 8
+    bin(r,   c)   += V - pu - pv + pw
+    bin(r,   c+1) += pu - pw
+    bin(r+1, c)   += pv - pw
+    bin(r+1, c+1) += pw
+
+The four contributions add up to ``V`` exactly. Products are formed in full and all sums are taken modulo 2^32.
+
+Row banks
+---------
+
+Bank ``b`` holds window row ``b`` of every position. Address bit 6 selects the half and bits 5:0 are ``16p + j``.
+
+- Backprojection: word ``j`` holds the samples of channels 2j to 2j+3 (channel 2j in bits 15:0), so neighbouring words overlap by two samples and every pair (c, c+1) lies in word ``c >> 1`` at offset ``c & 1``. Channels 32 and 33 read as zero. One column reads the same address in all 16 banks, and each lane takes its two rows from the bank outputs. The reads never collide, so backprojection never stalls.
+- Forward projection: word ``j`` holds the bins of channels 2j (bits 31:0) and 2j+1 (bits 63:32).
+
+view_rx writes a sample pair into the word below it as the next pair of that row arrives, keeping the previous pair in a register for each bank. Word 15 is written in the free cycle that follows pair 15.
+
+Forward accumulation
+--------------------
+
+All lanes share the channel, so every contribution to one bank in one cycle falls on the same bin pair (c, c+1).
+
+- Lane-group sum: lanes with equal ``r`` are adjacent. When lane ``l`` and lane ``l + 1`` share a row, lane ``l`` takes both lanes' contributions and lane ``l + 1`` sends none. For ``dv >= 0.5`` no row holds three lanes, so each bank then receives at most two lane-rows per cycle: the lower row of the group with ``r = b`` and the upper row of the group with ``r = b - 1``. The crossbar adds them into one pair of addends per bank.
+- Smaller row steps: the header field ``passes_log2`` makes the sequencer issue each column in ``k`` passes, lane ``l`` contributing only in pass ``l mod k``, so the row step seen in one pass is ``k dv``. Three lanes on one row in a pass are counted in ERR_STEP and the third lane's contributions are dropped.
+- Accumulation window: each bank keeps two word slots in registers. A column needs words ``c >> 1`` and ``(c + 1) >> 1``. A needed word that is not in a slot replaces the slot whose word is not needed, and the replaced word is written back. The add into a slot, with the choice between the slot's own value and an entering word, closes in one cycle, since consecutive columns hit the same bins.
+- Fetch ahead: all banks share the channel, so one tag tracker decides every slot replacement for all banks, six cycles before the add, from the channel sequence alone. Each replacement fetches the entering word from all banks at once into a fetch queue, one entry per replacement in flight. Every write-back compares its address with every queue entry and with the fetch issued in the same cycle, and overwrites the data of each match, so a word that leaves and comes back is never taken stale from the bank. Each bank uses at most one read and one write per cycle.
+- Steps: consecutive columns of one position must be at most two channels apart, so at most one word enters per column. A larger step is counted in ERR_STEP and the bins of that view set are not valid.
+- Position switch: before the first column of each position the sequencer issues one preload cycle with the first column's coordinates and no contributions, which fetches the first word, and the first column fetches the second. After the last column of a view set two flush cycles write both slots back.
+
+The fetch for a position's first column is issued from the geometry output, ahead of the multipliers, which keeps the switch latency within the limit of 8 cycles.
+
+Tile buffers
+------------
+
+Pair A is T0 and T1, pair B is T2 and T3. T0 and T2 hold lanes 0 to 3, T1 and T3 lanes 4 to 7, at address = column index. Backprojection position ``p`` reads the pair ``work_pair XOR (p & 1)`` and writes the other. The old sum is read as late as the pipeline allows, so the distance from a column's tile read to its tile write is small. Because the macros are single-port, the sequencer leaves that distance as idle cycles before the first column of each backprojection position. Forward projection reads the work pair only, and the other pair is free for tile loads and unloads.
+
+Pipeline and throughput
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - cycle (column issued in cycle 0)
+   * - geometry outputs (c, fu, r_l, fv_l, w11)
+     - filled in after the RTL
+   * - row-bank read address at the bank pins
+     - filled in after the RTL
+   * - forward add into the window
+     - filled in after the RTL
+   * - backprojection tile write
+     - filled in after the RTL
+
+A view set issues ``4 x 256`` columns. The steady-state interval between view-set starts is ``4 x (256 + B) + F`` cycles, with ``B`` idle or preload cycles before each position and ``F`` flush cycles. The targets are at most 1,100 cycles for the view-set interval and at most 8 cycles for the switch latency, measured as in the next section.
+
+Performance counters
+--------------------
+
+PERF_SWITCH is the largest number of cycles from the issue of a position's first column (the cycle in which it enters the geometry unit) to the cycle in which its first row-bank read address is at the bank pins: the gather read in backprojection, the first fetch in forward projection. PERF_VIEWSET is the number of cycles between the first column issues of the last two view sets.
+
+Clocks and resets
+-----------------
+
+``clk`` drives every register but the AHB-Lite slave, and every macro clock pin. Each lane, the merge accumulators and the stream units are gated by clock gates (kit ICG behind the ``clock_gate`` wrapper) whose test enable is ``scan_en`` and whose enable is ORed with the domain's reset, so gated registers see edges during reset.
+
+``hclk`` drives only ``ahb_regs``. The register image crosses to ``clk`` by a toggle handshake through two-flop synchronisers with the data held (a qualified crossing): the hclk side toggles ``req`` with the control image held, the clk side takes the image, copies its status words into a held image and toggles ``ack``, and the hclk side copies the status on ``ack``. The hclk side starts the next transfer at once, so the image is refreshed continuously, and it changes the held image only after the acknowledge.
+
+- ``rst_n`` is released through ``reset_sync`` on ``clk``, and control registers use the synchronised reset synchronously. Only ``reset_sync`` has asynchronous-clear flops, outside the scan chains. Data registers have no reset.
+- ``hresetn`` is used directly by ``ahb_regs`` as a synchronous reset, so a transfer in the first cycle after release is taken.
+- Neither reset acts in the other domain as a reset. Each side publishes an ``alive`` flag, which crosses through a synchroniser. While the core's flag is low the hclk side holds ``req`` at 0 and marks the status stale. While the fabric's flag is low the clk side holds ``ack`` at 0 and follows ``req`` without taking it. The first transfer after either reset therefore carries the whole image.
+- Minimum lengths: ``rst_n`` 16 ``clk`` and 8 ``hclk`` cycles, ``hresetn`` 8 ``hclk`` and 8 ``clk`` cycles. They cover the synchroniser (2 cycles), the clock-gate latch, the clearing of the pipeline valids, and the round trip of the alive flags, which must finish within the reset so that no transfer is in flight when the other side comes back.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain, are stitched by location after global placement. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0.
+
+Size
+----
+
+Filled in after the first synthesis: cells by unit with ``LANES`` = 8, and the ``LANES`` chosen to come nearest 78,000 cells.
+
+Floorplan
+---------
+
+Filled in after the first synthesis: the outline from 52% utilisation of the base netlist at 1.3:1, macro and pin placement, the power grid and the M7 corridors.
+
+Final revision
+--------------
+
+Aperture weighting in backprojection: each lane scales its row weights by an 8-bit weight from a 32-entry table indexed by detector-row offset, written over AHB-Lite at APERTURE[0..31] and enabled by a CTRL bit. The base revision reserves these addresses and has the same ports. The final revision is an RTL patch built on the base outline, macro placement and pin placement.
