@@ -1,0 +1,1174 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from coffeeberry_model import (BACKPROJECTION, COLUMNS, FORWARD, HEADER_BEATS, ID_BASE, MASK256, OP_LOAD, OP_UNLOAD,
+                               POSITIONS, RESULT_BEATS, Header, Slice, column_word, encode_result, encode_samples, forward,
+                               read_lanes, self_check, tile_command)
+from geometry import Scanner, Tile, linear_sets, view_geometry
+
+# BENCH OPERATIONS
+OP_END = 0x00
+OP_SVIEW = 0x01
+OP_STILE = 0x02
+OP_EVIEW = 0x03
+OP_ETILE = 0x04
+OP_DRAIN = 0x05
+OP_WRITE = 0x06
+OP_READ = 0x07
+OP_POLL = 0x08
+OP_WAIT = 0x09
+OP_SET = 0x0A
+OP_RESET = 0x0B
+OP_RELEASE = 0x0C
+OP_MEASURE = 0x0D
+OP_WAITBEAT = 0x0E
+OP_QUIET = 0x0F
+OP_SWEEP = 0x10
+OP_AHBX = 0x11
+OP_RANGE = 0x12
+OP_RATE = 0x13
+OP_PHASE = 0x14
+OP_READ2 = 0x15
+OP_LANES = 0x16
+OP_SETTLE = 0x17
+OP_WAITOUT = 0x18
+OP_READREL = 0x19
+OP_REPEAT = 0x1A
+
+# SET keys
+KEY_VIEW_GAP = 1        # percent of s_view beats preceded by a random gap
+KEY_VIEW_GAP_MAX = 2
+KEY_TILE_GAP = 3
+KEY_TILE_GAP_MAX = 4
+KEY_MVIEW_MODE = 5      # 0 ready, 1 random, 2 held low, 3 low on first and last beats
+KEY_MVIEW_LOW = 6       # percent of cycles low in mode 1
+KEY_MVIEW_BURST = 7     # longest low burst
+KEY_MTILE_MODE = 8
+KEY_MTILE_LOW = 9
+KEY_MTILE_BURST = 10
+KEY_AHB_ATTRIBUTES = 11  # random hsize, hburst, hprot, hmastlock and idle hwdata
+KEY_WATCHDOG_US = 12
+KEY_SETTLE = 13          # hclk cycles for a status copy to become current
+
+# AHB special sequences
+AHBX_WRITE_READ = 1      # read in the data phase of a write to the same address
+AHBX_NOT_READY = 2       # write presented with ahb_hready low
+AHBX_IDLE = 3            # write presented with htrans IDLE
+AHBX_BUSY = 4            # write presented with htrans BUSY
+AHBX_UNSELECTED = 5      # write presented with hsel low
+
+RESET_CORE = 1
+RESET_FABRIC = 2
+RESET_BOTH = 3
+
+FLAG_ABANDON = 1
+FLAG_FIRST_CYCLE = 2
+FLAG_ASSERT_ONLY = 4
+
+# REGISTERS
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+VIEWSETS = 0x00C
+ERR_WINDOW = 0x010
+ERR_FRAME = 0x014
+ERR_STEP = 0x018
+PERF_SWITCH = 0x01C
+PERF_VIEWSET = 0x020
+MAPPED = (ID, CTRL, STATUS, VIEWSETS, ERR_WINDOW, ERR_FRAME, ERR_STEP, PERF_SWITCH, PERF_VIEWSET)
+
+ENABLE = 1
+CLEAR = 2
+CORE_READY = 1
+BUSY = 2
+DIRECTION_FORWARD = 4
+PENDING = 8
+TILE_BUSY = 16
+
+DATA_DEPTH = 32768
+SCRIPT_DEPTH = 8192
+
+# Set once the plan's pipeline table states the switch latency; 0 checks only the limit.
+SWITCH_LATENCY = 0
+
+COUNTERS = (("viewsets", VIEWSETS), ("err_window", ERR_WINDOW), ("err_frame", ERR_FRAME), ("err_step", ERR_STEP))
+
+
+class Run:
+    def __init__(self, name, lanes, seed, junk=True):
+        self.name = name
+        self.lanes = lanes
+        self.rng = random.Random(seed)
+        self.junk = junk
+        self.commands = []
+        self.data = []
+        self.slice = Slice(lanes)
+        self.view_frames = 0
+        self.tile_frames = 0
+        self.unsynced = 0  # view sets sent since the last wait for VIEWSETS
+        self.queued_tile_frames = 0  # tile frames sent since the last drain
+        self.cycles = 0  # rough clk cycles, for the watchdog
+        self.emit(OP_SET, KEY_WATCHDOG_US, 0)  # patched in finish()
+
+    # SCRIPT AND DATA
+    def emit(self, op, a=0, b=0, c=0, d=0):
+        word = (op << 120) | ((a & 0xFFFFFF) << 96) | ((b & 0xFFFFFFFF) << 64) | ((c & 0xFFFFFFFF) << 32) | (d & 0xFFFFFFFF)
+        self.commands.append(word)
+
+    def store(self, words, tlasts=None, gaps=None):
+        index = len(self.data)
+        for position, word in enumerate(words):
+            tlast = tlasts[position] if tlasts else 0
+            gap = gaps[position] if gaps else 0
+            self.data.append((word & MASK256) | (tlast << 256) | (min(gap, 127) << 257))
+        return index
+
+    def set(self, key, value):
+        self.emit(OP_SET, key, value)
+
+    def phase(self, number):
+        self.emit(OP_PHASE, number)
+
+    # STREAMS
+    def send_view(self, beats, tlast_at=None, trailing=(), gaps=None):
+        """tlast_at: index of the beat with tlast (default last, None in trailing when missing)."""
+        words = list(beats) + list(trailing)
+        tlasts = [0] * len(words)
+        if tlast_at is None:
+            tlast_at = len(beats) - 1
+        if tlast_at >= 0:
+            tlasts[tlast_at] = 1
+        if trailing:
+            tlasts[-1] = 1
+        self.emit(OP_SVIEW, len(words), self.store(words, tlasts, gaps))
+        self.view_frames += 1
+        self.cycles += len(words)
+        return self.view_frames
+
+    def send_tile(self, beats, tlast_at=None, trailing=(), gaps=None):
+        words = list(beats) + list(trailing)
+        tlasts = [0] * len(words)
+        if tlast_at is None:
+            tlast_at = len(beats) - 1
+        if tlast_at >= 0:
+            tlasts[tlast_at] = 1
+        if trailing:
+            tlasts[-1] = 1
+        self.emit(OP_STILE, len(words), self.store(words, tlasts, gaps))
+        self.tile_frames += 1
+        self.queued_tile_frames += 1
+        self.cycles += len(words)
+        return self.tile_frames
+
+    def mask_index(self, mask, tlast=True):
+        return self.store([mask], [1 if tlast else 0])
+
+    def expect_view(self, beats, mask=MASK256):
+        tlasts = [0] * len(beats)
+        tlasts[-1] = 1
+        index = self.store(beats, tlasts)
+        self.emit(OP_EVIEW, len(beats), index, self.mask_index(mask))
+
+    def expect_tile(self, beats, mask=MASK256):
+        tlasts = [0] * len(beats)
+        tlasts[-1] = 1
+        index = self.store(beats, tlasts)
+        self.emit(OP_ETILE, len(beats), index, self.mask_index(mask))
+
+    # BUS
+    def write(self, address, value, idle=0):
+        self.emit(OP_WRITE, idle, address, value)
+        self.cycles += 9
+
+    def read(self, address, value, mask=0xFFFFFFFF, idle=0):
+        self.emit(OP_READ, idle, address, value, mask)
+        self.cycles += 9
+
+    def poll(self, address, value, mask=0xFFFFFFFF, timeout=2000):
+        self.emit(OP_POLL, timeout, address, value, mask)
+        self.cycles += 60
+
+    def settle(self):
+        self.emit(OP_SETTLE)
+        self.cycles += 150
+
+    def wait(self, cycles):
+        self.emit(OP_WAIT, cycles)
+        self.cycles += cycles
+
+    def drain(self, timeout=20000, extra=8):
+        self.emit(OP_DRAIN, timeout, extra)
+        self.queued_tile_frames = 0
+        self.cycles += extra
+
+    def sync(self, timeout=40000):
+        """Waits until every view set sent so far has completed."""
+        if self.unsynced:
+            self.drain(timeout)
+            self.poll(VIEWSETS, self.slice.counters["viewsets"], 0xFFFF, timeout)
+            self.unsynced = 0
+
+    def core_reset(self):
+        self.slice.core_reset()
+        self.unsynced = 0
+
+    def check_counters(self):
+        self.sync()
+        self.drain()
+        self.settle()
+        for name, address in COUNTERS:
+            self.read(address, self.slice.counters[name])
+
+    def clear_counters(self):
+        self.write(CTRL, ENABLE | CLEAR)
+        self.slice.clear()
+        self.settle()
+
+    def start(self):
+        self.emit(OP_LANES, self.lanes)
+        self.read(ID, ID_BASE | self.lanes)
+        self.poll(STATUS, CORE_READY, CORE_READY)
+        self.write(CTRL, ENABLE)
+        self.read(CTRL, ENABLE)
+
+    # FRAMES
+    def junk_bits(self, bits):
+        return self.rng.getrandbits(bits) if self.junk else 0
+
+    def view_beats(self, header, samples=None):
+        header.control_reserved = self.junk_bits(252)
+        for sets in header.coefficients:
+            for coefficients in sets:
+                coefficients.reserved = self.junk_bits(8)
+        beats = header.encode()
+        if samples is not None:
+            beats += encode_samples(samples)
+        return beats
+
+    def command(self, operation, pair):
+        return tile_command(operation, pair, self.junk_bits(253))
+
+    def load(self, pair, columns, gaps=None, received=256, tlast_at=None, trailing=(), sync=True):
+        if sync:
+            self.sync()
+        beats = [self.command(OP_LOAD, pair)] + list(columns)
+        if received < 256:
+            beats = beats[:received + 1]
+        ordinal = self.send_tile(beats, tlast_at=tlast_at, trailing=trailing, gaps=gaps)
+        self.slice.load(pair, columns, received)
+        return ordinal
+
+    def unload(self, pair, trailing=None, sync=True):
+        if sync:
+            self.sync()
+        contents, known = self.slice.unload(pair)
+        self.expect_tile(contents, known)
+        if trailing:
+            return self.send_tile([self.command(OP_UNLOAD, pair)], tlast_at=-1, trailing=trailing)
+        self.cycles += 260
+        return self.send_tile([self.command(OP_UNLOAD, pair)])
+
+    def settle_tiles(self):
+        # A set can start between two queued tile operations, before the second command beat is taken.
+        if self.queued_tile_frames > 1:
+            self.drain()
+
+    def backprojection(self, header, samples, gaps=None, apply=True):
+        self.settle_tiles()
+        ordinal = self.send_view(self.view_beats(header, samples), gaps=gaps)
+        self.unsynced += 1
+        if apply:
+            self.slice.backproject(header, samples)
+        self.cycles += 1100
+        return ordinal
+
+    def forward(self, header, gaps=None, apply=True, allow_doubt=False):
+        self.settle_tiles()
+        ordinal = self.send_view(self.view_beats(header), gaps=gaps)
+        self.unsynced += 1
+        if apply:
+            self.expect_forward(header, allow_doubt)
+        self.cycles += 1100 * (1 << header.passes_log2)
+        return ordinal
+
+    def expect_forward(self, header, allow_doubt=False):
+        result = self.slice.forward(header)
+        if result.doubtful and not allow_doubt:
+            raise ValueError(f"{self.name}: forward case depends on an open question: {sorted(set(result.doubtful))}")
+        self.expect_view(encode_result(result.bins), MASK256 if result.valid else 0)
+        return result
+
+    def repeat_forward(self, header, count):
+        """The same forward set sent count times, from one copy of its frame and result."""
+        self.settle_tiles()
+        beats = self.view_beats(header)
+        tlasts = [0] * len(beats)
+        tlasts[-1] = 1
+        frame = self.store(beats, tlasts)
+        result = forward(self.slice.pairs[header.work_pair], header, self.lanes)
+        if result.doubtful:
+            raise ValueError(f"{self.name}: repeated set depends on an open question")
+        expected = self.store(encode_result(result.bins), [0] * (RESULT_BEATS - 1) + [1])
+        mask = self.mask_index(MASK256 if result.valid else 0)
+        for _ in range(count):
+            self.emit(OP_SVIEW, len(beats), frame)
+            self.emit(OP_EVIEW, RESULT_BEATS, expected, mask)
+            self.slice.count("err_window", result.err_window)
+            self.slice.count("err_step", result.err_step)
+            self.slice.count("viewsets")
+            self.view_frames += 1
+            self.unsynced += 1
+            self.cycles += 1100
+
+    def repeat_bad_tile_frames(self, count):
+        index = self.store([tile_command(2, 1, self.junk_bits(253))], [1])
+        self.emit(OP_REPEAT, 1, index, 1, count)
+        self.tile_frames += count
+        self.queued_tile_frames += count
+        self.slice.count("err_frame", count)
+        self.cycles += count + 10
+
+    def finish(self):
+        self.drain(60000)
+        self.emit(OP_END)
+        watchdog_us = max(20, int(self.cycles * 0.666e-3 * 3) + 10)
+        self.commands[0] = (OP_SET << 120) | (KEY_WATCHDOG_US << 96) | (watchdog_us << 64)
+        if len(self.data) > DATA_DEPTH or len(self.commands) > SCRIPT_DEPTH:
+            raise ValueError(f"{self.name}: {len(self.data)} data words, {len(self.commands)} commands")
+
+    def write_files(self, directory):
+        with open(os.path.join(directory, f"{self.name}.script.hex"), "w") as handle:
+            handle.write(f"// generated by model/make_cases.py, run {self.name}, LANES {self.lanes}\n")
+            for word in self.commands:
+                handle.write(f"{word:032x}\n")
+        with open(os.path.join(directory, f"{self.name}.data.hex"), "w") as handle:
+            handle.write(f"// generated by model/make_cases.py, run {self.name}, LANES {self.lanes}\n")
+            for word in self.data:
+                handle.write(f"{word:066x}\n")
+
+
+# DATA SOURCES
+def random_tile(rng, full_range=False):
+    columns = []
+    for _ in range(COLUMNS):
+        if full_range:
+            voxels = [rng.getrandbits(32) for _ in range(8)]
+        else:
+            voxels = [rng.randint(-(1 << 20), 1 << 20) for _ in range(8)]
+        columns.append(column_word(voxels))
+    return columns
+
+
+def realistic_tile(rng):
+    columns = []
+    for y in range(16):
+        for x in range(16):
+            voxels = []
+            for lane in range(8):
+                base = 0.019 * (1.0 + 0.3 * math.sin(0.4 * x + 0.2 * lane) * math.cos(0.3 * y))
+                voxels.append(int(round(base * 256 * 1000)) + rng.randint(-64, 64))
+            columns.append(column_word(voxels))
+    return columns
+
+
+def random_samples(rng, full_range=True):
+    limit = 32767 if full_range else 4000
+    return [[[rng.randint(-limit - 1 if full_range else -limit, limit) for _ in range(32)] for _ in range(16)] for _ in range(POSITIONS)]
+
+
+def realistic_samples(rng, view):
+    samples = []
+    for p in range(POSITIONS):
+        rows = []
+        for row in range(16):
+            values = []
+            for channel in range(32):
+                level = 9000 + 6000 * math.sin(0.17 * channel + 0.05 * row + 0.3 * view + 0.5 * p)
+                values.append(int(level) + rng.randint(-300, 300))
+            rows.append(values)
+        samples.append(rows)
+    return samples
+
+
+SCANNER = Scanner()
+
+
+def realistic_header(direction, view, lanes, work_pair=0, passes_log2=0):
+    angle = 0.31 + 0.0123 * view
+    tile = Tile(38.0 + 0.5 * (view % 3), -22.0, -9.0 + 0.2 * (view % 5), angle)
+    positions, report = view_geometry(SCANNER, tile, lanes)
+    FIT_REPORTS.append(report)
+    return Header(direction, work_pair, passes_log2, [tuple(sets) for sets in positions])
+
+
+def linear_header(direction, positions, work_pair=0, passes_log2=0):
+    """positions: four tuples for linear_sets()."""
+    return Header(direction, work_pair, passes_log2, [linear_sets(*spec) for spec in positions])
+
+
+FIT_REPORTS = []
+
+
+# RUN 1: SUSTAINED WORKLOAD
+def run_workload(lanes):
+    run = Run("workload", lanes, 101, junk=False)
+    run.start()
+    run.phase(1)
+    run.load(0, realistic_tile(run.rng))
+    run.drain()
+
+    run.phase(2)
+    run.emit(OP_MEASURE, 1)
+    for view in range(6):
+        run.backprojection(realistic_header(BACKPROJECTION, view, lanes), realistic_samples(run.rng, view))
+    run.sync()
+    run.emit(OP_MEASURE, 3, 2, 1, 0)
+
+    run.phase(3)
+    run.unload(0)
+    run.drain()
+
+    run.phase(4)
+    run.emit(OP_MEASURE, 2)
+    for view in range(6, 12):
+        run.forward(realistic_header(FORWARD, view, lanes))
+    run.drain(30000)
+    run.emit(OP_MEASURE, 3, 2, 1, 1)
+    run.check_counters()
+    run.emit(OP_MEASURE, 5, SWITCH_LATENCY)
+    run.finish()
+    return run
+
+
+# RUN 2: BACKPRESSURE
+def run_backpressure(lanes):
+    run = Run("backpressure", lanes, 202)
+    run.start()
+    run.set(KEY_VIEW_GAP, 30)
+    run.set(KEY_VIEW_GAP_MAX, 6)
+    run.set(KEY_TILE_GAP, 25)
+    run.set(KEY_TILE_GAP_MAX, 4)
+
+    run.phase(1)
+    run.load(0, random_tile(run.rng, full_range=True))
+    run.load(1, random_tile(run.rng))
+    for view in range(3):
+        gaps = [0] * (HEADER_BEATS + 128)
+        for beat in (1, 6, 7, 8, 70, 134):
+            gaps[beat] = 3 + view
+        run.backprojection(realistic_header(BACKPROJECTION, 20 + view, lanes, work_pair=view % 2), random_samples(run.rng), gaps=gaps)
+
+    run.phase(2)
+    run.set(KEY_MTILE_MODE, 3)
+    run.set(KEY_MTILE_BURST, 9)
+    run.unload(0)
+    run.unload(1)
+    run.drain(40000)
+    run.check_counters()
+
+    # bins of the second set wait in their half, the third waits for a free half
+    run.phase(3)
+    run.set(KEY_MVIEW_MODE, 2)
+    for view in range(4):
+        gaps = [0, 5, 0, 0, 0, 0, 9] if view % 2 else None
+        run.forward(realistic_header(FORWARD, 30 + view, lanes, work_pair=view % 2), gaps=gaps)
+    run.wait(4000)
+    run.poll(STATUS, CORE_READY | PENDING, CORE_READY | PENDING)
+    run.set(KEY_MVIEW_MODE, 3)
+    run.set(KEY_MVIEW_BURST, 7)
+    run.wait(1500)
+    run.set(KEY_MVIEW_MODE, 1)
+    run.set(KEY_MVIEW_LOW, 40)
+    run.set(KEY_MVIEW_BURST, 12)
+    run.drain(40000)
+
+    run.phase(4)
+    run.set(KEY_MTILE_MODE, 1)
+    run.set(KEY_MTILE_LOW, 50)
+    run.set(KEY_MTILE_BURST, 20)
+    run.unload(1)
+    for view in range(2):
+        run.forward(realistic_header(FORWARD, 40 + view, lanes, work_pair=0))
+    run.drain(40000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+def bad_tile_frames(run, count, operation=2):
+    for index in range(count):
+        run.send_tile([tile_command(operation + (index & 1), index & 1, run.junk_bits(253))])
+        run.slice.count("err_frame")
+
+
+# RUN 3: CORE RESET ALONE
+def run_core_reset(lanes):
+    run = Run("core_reset", lanes, 303)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng))
+    run.load(1, random_tile(run.rng))
+    bad_tile_frames(run, 1)
+    run.drain()
+    run.check_counters()
+
+    # forward sets, a backprojection frame and a tile load in flight
+    run.phase(2)
+    run.forward(realistic_header(FORWARD, 1, lanes))
+    run.forward(realistic_header(FORWARD, 2, lanes), apply=False)
+    run.expect_view([0] * RESULT_BEATS, 0)
+    third = run.backprojection(realistic_header(BACKPROJECTION, 3, lanes), random_samples(run.rng), apply=False)
+    run.emit(OP_WAITBEAT, 0, third)
+    run.send_tile([run.command(OP_LOAD, 1)] + random_tile(run.rng))
+    run.wait(150)
+    run.emit(OP_RESET, RESET_CORE, 0, FLAG_ABANDON | FLAG_ASSERT_ONLY)
+    run.core_reset()
+
+    # bus during core reset
+    run.phase(3)
+    run.write(CTRL, ENABLE | CLEAR)
+    run.poll(STATUS, 0, CORE_READY, timeout=200)
+    run.read(CTRL, ENABLE)
+    run.write(ERR_FRAME, 0xFFFF)
+    run.wait(200)
+    fresh = random_tile(run.rng)
+    load_ordinal = run.load(0, fresh)
+    run.emit(OP_RELEASE, RESET_CORE, 0, FLAG_FIRST_CYCLE, ENABLE)
+    run.emit(OP_WAITBEAT, 1, load_ordinal)
+
+    # forward after reset starts on cleared halves
+    run.phase(4)
+    run.forward(realistic_header(FORWARD, 4, lanes))
+    run.backprojection(realistic_header(BACKPROJECTION, 5, lanes), random_samples(run.rng))
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+
+    # core reset while m_view holds a beat
+    run.phase(5)
+    run.set(KEY_MVIEW_MODE, 2)
+    run.forward(realistic_header(FORWARD, 6, lanes), apply=False)
+    run.expect_view([0] * RESULT_BEATS, 0)
+    run.wait(1400)
+    run.emit(OP_RESET, RESET_CORE, 0, FLAG_ABANDON)
+    run.core_reset()
+    run.set(KEY_MVIEW_MODE, 0)
+    run.emit(OP_QUIET, 600)
+    run.poll(STATUS, CORE_READY, CORE_READY)
+    run.read(CTRL, ENABLE)
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 7, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 4: FABRIC RESET ALONE
+def run_fabric_reset(lanes):
+    run = Run("fabric_reset", lanes, 404)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng))
+    bad_tile_frames(run, 2)
+    run.drain()
+    run.check_counters()
+
+    # set in flight completes, the next waits for enable
+    run.phase(2)
+    run.forward(realistic_header(FORWARD, 1, lanes))
+    run.poll(STATUS, CORE_READY | BUSY, CORE_READY | BUSY, timeout=300)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_FIRST_CYCLE, CLEAR)
+    run.slice.clear()
+    run.settle()
+    run.read(CTRL, 0)
+    second = realistic_header(FORWARD, 2, lanes)
+    run.send_view(run.view_beats(second))
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.emit(OP_QUIET, 2000)
+    run.poll(STATUS, CORE_READY | PENDING | DIRECTION_FORWARD, CORE_READY | BUSY | PENDING | DIRECTION_FORWARD)
+    run.slice.count("viewsets")
+    run.read(VIEWSETS, 1)
+    run.read(ERR_FRAME, 0)
+    run.write(CTRL, ENABLE)
+    run.expect_forward(second)
+    run.cycles += 1100
+    run.drain(30000)
+    run.check_counters()
+
+    # streams keep running through a long fabric reset
+    run.phase(3)
+    run.forward(realistic_header(FORWARD, 3, lanes))
+    run.wait(300)
+    run.load(1, random_tile(run.rng), sync=False)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_ASSERT_ONLY)
+    run.write(CTRL, ENABLE | CLEAR)
+    run.read(CTRL, 0)
+    run.wait(1500)
+    run.emit(OP_RELEASE, RESET_FABRIC, 0, 0, 0)
+    run.read(CTRL, 0)
+    run.write(CTRL, ENABLE)
+    run.unload(1)
+    run.drain(30000)
+    run.check_counters()
+
+    # minimum length while idle
+    run.phase(4)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_FIRST_CYCLE, ENABLE)
+    run.settle()
+    run.check_counters()
+    run.forward(realistic_header(FORWARD, 4, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 5: RESETS AT MINIMUM LENGTH AND ACROSS A TRANSFER
+def run_reset_sweep(lanes):
+    run = Run("reset_sweep", lanes, 505)
+    run.start()
+    run.set(KEY_SETTLE, 24)
+
+    run.phase(1)
+    for domain in (RESET_CORE, RESET_FABRIC, RESET_BOTH):
+        run.emit(OP_RESET, domain, 0, FLAG_FIRST_CYCLE, ENABLE)
+        if domain & RESET_CORE:
+            run.core_reset()
+        run.poll(STATUS, CORE_READY, CORE_READY)
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 1, lanes))
+    run.drain(30000)
+    run.check_counters()
+
+    run.phase(2)
+    reserved = run.store([tile_command(2, 0)], [1])
+    sweeps = [(RESET_CORE, [700 * step + 13 * (step % 7) for step in range(30)]),
+              (RESET_FABRIC, [2000 * step for step in range(11)]),
+              (RESET_BOTH, [1400 * step + 71 for step in range(15)])]
+    for domain, offsets in sweeps:
+        for offset in offsets:
+            bad_tile_frames(run, 2)
+            run.drain()
+            run.settle()
+            run.read(ERR_FRAME, 2)
+            inject = 3 if domain == RESET_FABRIC else 0
+            run.emit(OP_SWEEP, domain, offset, ENABLE | CLEAR, (reserved << 16) | (inject << 8))
+            if domain & RESET_FABRIC:
+                run.write(CTRL, ENABLE)
+            run.settle()
+            # A clear written more than six hclk cycles before the reset must have been applied.
+            if domain == RESET_FABRIC and offset < 16000:
+                run.emit(OP_READ2, 0, ERR_FRAME, 2 + inject, inject)
+            elif domain == RESET_FABRIC:
+                run.emit(OP_READ2, 0, ERR_FRAME, inject, inject)
+            else:
+                run.emit(OP_READ2, 0, ERR_FRAME, 0, 0)
+            bad_tile_frames(run, 2)
+            run.settle()
+            run.emit(OP_READREL, 0, ERR_FRAME, 2)
+            run.write(CTRL, ENABLE | CLEAR)
+            run.settle()
+            run.read(ERR_FRAME, 0)
+            run.cycles += 400
+    run.core_reset()
+    run.slice.clear()
+
+    run.phase(3)
+    run.read(CTRL, ENABLE)
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 2, lanes))
+    run.backprojection(realistic_header(BACKPROJECTION, 3, lanes), random_samples(run.rng))
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 6: FORWARD ROW STEPS AND PASSES
+def step_header(rng, dv, passes_log2=0, work_pair=0):
+    positions = []
+    for p in range(POSITIONS):
+        u0 = 3.0 + 0.5 * (p & 1) + rng.random()
+        du_dx = 0.62 + 0.05 * p
+        du_dy = 0.55 - 0.07 * p
+        span = abs(dv) * 7
+        v0 = (0.3 + 0.5 * (p >> 1) + rng.random() * 0.3) if dv >= 0 else span + 0.2 + 0.5 * (p >> 1)
+        positions.append((u0, du_dx, du_dy, v0, dv, 0.011, -0.009))
+    return linear_header(FORWARD, positions, work_pair, passes_log2)
+
+
+def run_forward_steps(lanes):
+    run = Run("forward_steps", lanes, 606)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng, full_range=True))
+    run.load(1, random_tile(run.rng))
+    run.drain()
+
+    run.phase(2)
+    run.emit(OP_MEASURE, 2)
+    for dv in (0.5, 0.5, 0.75, 0.75, 1.0, 1.0, -0.75, 0.5, 1.0):
+        run.forward(step_header(run.rng, dv, work_pair=0))
+    run.drain(30000)
+    run.emit(OP_MEASURE, 6, 2, 1100)
+
+    run.phase(3)
+    run.forward(step_header(run.rng, 0.3, passes_log2=1, work_pair=1))
+    run.forward(step_header(run.rng, 0.15, passes_log2=2, work_pair=0))
+    run.forward(step_header(run.rng, 0.1, passes_log2=3, work_pair=1))
+    run.forward(step_header(run.rng, 0.3, passes_log2=1, work_pair=0))
+    run.drain(40000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 7: WINDOW EDGES
+def edge_header(direction, lanes, beyond, work_pair=0):
+    """Rows just inside the 16-row condition, or one row beyond it at some columns."""
+    step = 14.0 / (lanes - 1)
+    top = 1.2 if beyond else 0.99
+    positions = []
+    for p in range(POSITIONS):
+        positions.append((2.0 + 0.25 * p, 0.7, 0.6, 0.0, step, top / 30.0, top / 30.0))
+    return linear_header(direction, positions, work_pair)
+
+
+def rounding_header(direction, lanes, work_pair=0):
+    """Coordinates on the rounding boundaries of channels 0, 31 and rows 0, 15."""
+    tiny = 2.0 ** -20
+    half_step = 2.0 ** -9
+    last_lane = lanes - 1
+    return linear_header(direction, [
+        (-half_step, -tiny, 0.0, 3.0, 1.0),
+        (31.0 - half_step, -tiny, 0.0, 3.0, 1.0),
+        (9.0, 0.5, 0.5, -half_step, 1.0, 0.0, -tiny),
+        (9.0, 0.5, 0.5, 15.0 - half_step - last_lane, 1.0, 0.0, -tiny),
+    ], work_pair)
+
+
+def run_window_edges(lanes):
+    run = Run("window_edges", lanes, 707)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng))
+    run.drain()
+    for beyond in (False, True):
+        run.backprojection(edge_header(BACKPROJECTION, lanes, beyond), random_samples(run.rng))
+        run.unload(0)
+        run.drain(30000)
+        run.check_counters()
+
+    run.phase(2)
+    run.backprojection(rounding_header(BACKPROJECTION, lanes), random_samples(run.rng))
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+
+    run.phase(3)
+    for beyond in (False, True):
+        run.forward(edge_header(FORWARD, lanes, beyond))
+    run.forward(rounding_header(FORWARD, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 8: MERGE WINDOW HAZARDS
+def turn_header(base, per_column, lanes, rng, work_pair=0):
+    positions = []
+    for p in range(POSITIONS):
+        v0 = 0.3 + 0.17 * p
+        positions.append((base[p], per_column, 0.0, v0, 0.83, 0.004, 0.003))
+    return linear_header(FORWARD, positions, work_pair)
+
+
+def run_merge_window(lanes):
+    run = Run("merge_window", lanes, 808)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng, full_range=True))
+    run.drain()
+
+    # serpentine turn at 0.75 channel per column
+    run.phase(2)
+    run.forward(turn_header([18.0, 18.25, 18.5, 18.75], 0.75, lanes, run.rng))
+    run.forward(turn_header([17.0, 17.5, 18.125, 18.875], 0.75, lanes, run.rng))
+    run.forward(turn_header([29.25, 29.5, 29.75, 30.0], -0.75, lanes, run.rng))
+
+    # one channel per column across the position switches
+    run.phase(3)
+    run.forward(turn_header([3.0, 14.5, 3.25, 14.0], 1.0, lanes, run.rng))
+    run.forward(turn_header([15.0, 15.5, 15.75, 15.25], -1.0, lanes, run.rng))
+
+    # two channels per column, the largest step allowed
+    run.phase(4)
+    run.forward(turn_header([0.5, 0.25, 0.75, 0.0], 2.0, lanes, run.rng))
+    run.forward(linear_header(FORWARD, [(0.3, 0.0, 2.0, 1.0, 0.83), (30.7, 0.0, -2.0, 1.0, 0.83),
+                                        (1.5, 1.0, 0.0, 2.0, 0.6), (16.0, -1.0, 0.0, 0.5, 1.1)]))
+    run.drain(40000)
+    run.check_counters()
+
+    # the same geometry backwards
+    run.phase(5)
+    samples = random_samples(run.rng)
+    header = turn_header([18.0, 18.25, 18.5, 18.75], 0.75, lanes, run.rng)
+    header.direction = BACKPROJECTION
+    run.backprojection(header, samples)
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 9: FORWARD STARTS FROM ZERO BINS
+def run_zero_bins(lanes):
+    run = Run("zero_bins", lanes, 909)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng))
+    run.load(1, random_tile(run.rng))
+    for view in range(2):
+        run.backprojection(realistic_header(BACKPROJECTION, view, lanes), random_samples(run.rng))
+    for view in range(3):
+        run.forward(realistic_header(FORWARD, 10 + view, lanes, work_pair=view & 1))
+    run.drain(30000)
+    run.check_counters()
+
+    # both pairs after backprojection: sums in the work pair, three passes in the other
+    run.phase(2)
+    run.unload(0)
+    run.unload(1)
+    run.drain()
+
+    # directions alternate back to back
+    run.phase(3)
+    for view in range(5):
+        if view % 2 == 0:
+            run.forward(realistic_header(FORWARD, 20 + view, lanes, work_pair=1))
+        else:
+            run.backprojection(realistic_header(BACKPROJECTION, 20 + view, lanes, work_pair=1), random_samples(run.rng))
+    run.unload(1)
+    run.drain(40000)
+    run.check_counters()
+
+    # after a core reset
+    run.phase(4)
+    run.emit(OP_RESET, RESET_CORE, 0, FLAG_ABANDON)
+    run.core_reset()
+    run.poll(STATUS, CORE_READY, CORE_READY)
+    run.load(1, random_tile(run.rng, full_range=True))
+    for view in range(2):
+        run.forward(realistic_header(FORWARD, 30 + view, lanes, work_pair=1))
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 10: REGISTERS
+def run_registers(lanes):
+    run = Run("registers", lanes, 1010)
+    run.set(KEY_AHB_ATTRIBUTES, 1)
+    run.start()
+
+    run.phase(1)
+    run.write(ID, 0xFFFFFFFF)
+    run.read(ID, ID_BASE | lanes)
+    run.read(ID | 3, ID_BASE | lanes)
+    run.write(CTRL, 0xFFFFFFFC)
+    run.read(CTRL, 0)
+    run.write(CTRL, 0xFFFFFFFF)
+    run.slice.clear()
+    run.read(CTRL, ENABLE)
+    run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, 0, 0)
+    run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, ENABLE, ENABLE)
+    run.emit(OP_AHBX, AHBX_NOT_READY, CTRL, 0)
+    run.emit(OP_AHBX, AHBX_IDLE, CTRL, 0)
+    run.emit(OP_AHBX, AHBX_BUSY, CTRL, 0)
+    run.emit(OP_AHBX, AHBX_UNSELECTED, CTRL, 0)
+    run.read(CTRL, ENABLE)
+    run.write(CTRL | 1, 0)
+    run.read(CTRL | 2, 0)
+    run.write(CTRL | 3, ENABLE)
+    run.read(CTRL | 1, ENABLE)
+    run.settle()
+    run.read(STATUS, CORE_READY)
+    for _, address in COUNTERS:
+        run.read(address, 0)
+    run.read(PERF_SWITCH, 0)
+    run.read(PERF_VIEWSET, 0)
+
+    # events in every counter, then one clear
+    run.phase(2)
+    run.load(0, random_tile(run.rng))
+    bad_tile_frames(run, 3)
+    run.forward(rounding_header(FORWARD, lanes))
+    run.forward(triple_header(lanes))
+    run.backprojection(realistic_header(BACKPROJECTION, 1, lanes), random_samples(run.rng))
+    run.drain(30000)
+    run.check_counters()
+    run.read(STATUS, CORE_READY, CORE_READY | BUSY | PENDING | DIRECTION_FORWARD | TILE_BUSY)
+    run.clear_counters()
+    for _, address in COUNTERS:
+        run.read(address, 0)
+    run.read(PERF_SWITCH, 0)
+    run.read(PERF_VIEWSET, 0)
+    bad_tile_frames(run, 2)
+    run.forward(realistic_header(FORWARD, 2, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.read(STATUS, CORE_READY | DIRECTION_FORWARD)
+
+    # unmapped words, reserved words and read-only registers ignore writes
+    run.phase(3)
+    run.emit(OP_RANGE, 0, 0x024, 0xFFC)
+    run.emit(OP_RANGE, 1, 0x024, 0xFFC, 0xFFFFFFFF)
+    for address in (ID, STATUS, VIEWSETS, ERR_WINDOW, ERR_FRAME, ERR_STEP, PERF_SWITCH, PERF_VIEWSET):
+        run.write(address, 0xFFFFFFFF)
+    run.emit(OP_RANGE, 0, 0x024, 0xFFC)
+    run.read(ID, ID_BASE | lanes)
+    run.read(CTRL, ENABLE)
+    run.settle()
+    run.check_counters()
+    run.read(STATUS, CORE_READY | DIRECTION_FORWARD)
+    run.emit(OP_RANGE, 1, 0x100, 0x17C, 0x5A5A5A5A)
+    run.emit(OP_RANGE, 0, 0x100, 0x17C)
+
+    # status bits
+    run.phase(4)
+    run.write(CTRL, 0)
+    header = realistic_header(BACKPROJECTION, 3, lanes)
+    samples = random_samples(run.rng)
+    run.backprojection(header, samples)
+    run.poll(STATUS, CORE_READY | PENDING, CORE_READY | BUSY | PENDING)
+    run.wait(300)
+    run.read(STATUS, CORE_READY | PENDING | DIRECTION_FORWARD)
+    run.write(CTRL, ENABLE)
+    run.poll(STATUS, CORE_READY | BUSY, CORE_READY | BUSY | PENDING | DIRECTION_FORWARD)
+    run.sync()
+    run.settle()
+    run.read(STATUS, CORE_READY)
+    run.set(KEY_MTILE_MODE, 2)
+    run.unload(0)
+    run.poll(STATUS, CORE_READY | TILE_BUSY, CORE_READY | TILE_BUSY | BUSY)
+    run.wait(200)
+    run.read(STATUS, CORE_READY | TILE_BUSY)
+    run.set(KEY_MTILE_MODE, 0)
+    run.drain()
+    run.settle()
+    run.read(STATUS, CORE_READY)
+    run.check_counters()
+
+    # view sets more than 2^16 cycles apart
+    run.phase(5)
+    run.forward(realistic_header(FORWARD, 4, lanes))
+    run.sync()
+    run.wait(0x10000 + 100)
+    run.forward(realistic_header(FORWARD, 5, lanes))
+    run.sync()
+    run.settle()
+    run.read(PERF_VIEWSET, 0xFFFF)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 11: TILE COMMANDS MEETING VIEW SETS
+def run_conflicts(lanes):
+    run = Run("conflicts", lanes, 1111)
+    run.start()
+    run.phase(1)
+    run.load(0, random_tile(run.rng))
+    run.load(1, random_tile(run.rng))
+    run.drain()
+
+    # load into the pair that forward projection does not use
+    run.phase(2)
+    run.forward(realistic_header(FORWARD, 1, lanes, work_pair=0))
+    second = run.forward(realistic_header(FORWARD, 2, lanes, work_pair=0))
+    run.emit(OP_WAITBEAT, 0, second, 16)
+    loaded = run.load(1, random_tile(run.rng), sync=False)
+    run.emit(OP_RATE, 1, loaded, 257 + 4)
+    run.forward(realistic_header(FORWARD, 3, lanes, work_pair=1))
+    run.drain(30000)
+
+    # load into the pair in use waits for the running set only
+    run.phase(3)
+    running = realistic_header(FORWARD, 4, lanes, work_pair=1)
+    waiting = realistic_header(FORWARD, 5, lanes, work_pair=1)
+    run.forward(running)
+    second = run.forward(waiting, apply=False)
+    run.emit(OP_WAITBEAT, 0, second, 16)
+    run.load(1, random_tile(run.rng), sync=False)
+    run.expect_forward(waiting)
+    run.drain(30000)
+
+    # unload requested while a backprojection set runs
+    run.phase(4)
+    first = realistic_header(BACKPROJECTION, 6, lanes, work_pair=0)
+    next_header = realistic_header(BACKPROJECTION, 7, lanes, work_pair=0)
+    next_samples = random_samples(run.rng)
+    run.backprojection(first, random_samples(run.rng))
+    second = run.backprojection(next_header, next_samples, apply=False)
+    run.emit(OP_WAITBEAT, 0, second, 16)
+    run.unload(0, sync=False)
+    run.slice.backproject(next_header, next_samples)
+    run.unload(0)
+    run.drain(30000)
+
+    # load into a pair that backprojection uses, then forward from it
+    run.phase(5)
+    run.backprojection(realistic_header(BACKPROJECTION, 8, lanes, work_pair=0), random_samples(run.rng))
+    run.poll(STATUS, CORE_READY | BUSY, CORE_READY | BUSY, timeout=400)
+    run.load(1, random_tile(run.rng), sync=False)
+    run.forward(realistic_header(FORWARD, 9, lanes, work_pair=1))
+    run.drain(30000)
+
+    # command and header together, then commands back to back
+    run.phase(6)
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 10, lanes, work_pair=0))
+    run.unload(0)
+    run.load(0, random_tile(run.rng))
+    run.unload(0)
+    run.unload(1)
+    run.drain(30000)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+# RUN 12: FRAME AND STEP ERRORS
+def triple_header(lanes, work_pair=0):
+    """Exactly three lanes on row 1 in every column."""
+    if lanes >= 5:
+        dv = 0.45
+    else:
+        dv = 0.3
+    return linear_header(FORWARD, [(5.0 + p, 0.6, 0.5, 0.1, dv) for p in range(POSITIONS)], work_pair)
+
+
+def big_step_header(direction):
+    return linear_header(direction, [(0.5, 0.0, 3.0, 1.0, 0.8), (45.5, 0.0, -3.0, 1.0, 0.8),
+                                     (3.0, 0.5, 0.5, 1.0, 0.8), (0.25, 0.0, 3.0, 2.0, 0.7)])
+
+
+def run_errors(lanes):
+    run = Run("errors", lanes, 1212)
+    run.start()
+    run.phase(1)
+    first_tile = random_tile(run.rng)
+    run.load(0, first_tile)
+    run.load(1, random_tile(run.rng))
+    run.drain()
+
+    # s_view: early tlast after position 2, missing tlast
+    run.phase(2)
+    kept = random_samples(run.rng)
+    for view in range(2):
+        run.backprojection(realistic_header(BACKPROJECTION, view, lanes), kept)
+    short = random_samples(run.rng)
+    short[2] = kept[2]
+    short[3] = kept[3]
+    header = realistic_header(BACKPROJECTION, 2, lanes)
+    beats = run.view_beats(header, short)
+    run.send_view(beats[:HEADER_BEATS + 96])
+    run.slice.count("err_frame")
+    run.slice.backproject(header, short)
+    header = realistic_header(BACKPROJECTION, 3, lanes)
+    samples = random_samples(run.rng)
+    run.send_view(run.view_beats(header, samples), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(3)])
+    run.slice.count("err_frame")
+    run.slice.backproject(header, samples)
+    header = realistic_header(FORWARD, 4, lanes)
+    run.send_view(run.view_beats(header), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(2)])
+    run.slice.count("err_frame")
+    run.expect_forward(header)
+    run.unload(0)
+    run.drain(40000)
+    run.check_counters()
+
+    # s_tile: early and missing tlast, reserved operations, unload without tlast
+    run.phase(3)
+    columns = random_tile(run.rng)
+    run.load(1, columns, received=101, tlast_at=101)
+    run.slice.count("err_frame")
+    run.unload(1)
+    run.load(1, random_tile(run.rng), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(4)])
+    run.slice.count("err_frame")
+    bad_tile_frames(run, 2)
+    run.send_tile([tile_command(3, 0, run.junk_bits(253)), run.rng.getrandbits(256), run.rng.getrandbits(256)])
+    run.slice.count("err_frame")
+    run.unload(1, trailing=[run.rng.getrandbits(256)])
+    run.slice.count("err_frame")
+    run.drain()
+    run.check_counters()
+
+    # ERR_STEP: more than two channels between columns, three lanes on one row
+    run.phase(4)
+    run.forward(big_step_header(FORWARD), allow_doubt=True)
+    run.forward(realistic_header(FORWARD, 5, lanes))
+    run.backprojection(big_step_header(BACKPROJECTION), random_samples(run.rng))
+    run.forward(triple_header(lanes))
+    run.drain(40000)
+    run.check_counters()
+
+    # error counters saturate, and clear from saturation
+    run.phase(5)
+    outside = linear_header(FORWARD, [(4.0, 0.5, 0.5, -9.0, 1.0)] * POSITIONS)
+    run.repeat_forward(outside, -(-0x10000 // (COLUMNS * POSITIONS * lanes)))
+    run.repeat_forward(triple_header(lanes), -(-0x10000 // (COLUMNS * POSITIONS)))
+    run.repeat_bad_tile_frames(0x10000)
+    run.check_counters()
+    run.clear_counters()
+    run.forward(rounding_header(FORWARD, lanes))
+    run.forward(triple_header(lanes))
+    bad_tile_frames(run, 1)
+    run.check_counters()
+    run.finish()
+    return run
+
+
+RUNS = [run_workload, run_backpressure, run_core_reset, run_fabric_reset, run_reset_sweep, run_forward_steps,
+        run_window_edges, run_merge_window, run_zero_bins, run_registers, run_conflicts, run_errors]
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--package", default=os.path.join(root, "rtl", "coffeeberry_pkg.sv"))
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    lanes = read_lanes(arguments.package)
+    self_check(lanes)
+    os.makedirs(arguments.out, exist_ok=True)
+    started = time.time()
+    for builder in RUNS:
+        name = builder.__name__[4:]
+        if arguments.only and name not in arguments.only:
+            continue
+        run = builder(lanes)
+        run.write_files(arguments.out)
+        print(f"{run.name}: {len(run.commands)} commands, {len(run.data)} data words, about {run.cycles} cycles")
+    if FIT_REPORTS:
+        fit = max(report.fit_error for report in FIT_REPORTS)
+        evaluated = max(report.evaluated_error for report in FIT_REPORTS)
+        print(f"geometry fit error {fit:.2e}, evaluated error {evaluated:.2e} over {len(FIT_REPORTS)} views")
+    print(f"LANES {lanes}, {time.time() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
