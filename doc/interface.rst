@@ -237,7 +237,7 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb
      - 0
      - aperture weights of the final revision; read as zero and ignore writes in the base revision
 
-Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later. The worst case is given in the plan, section Clocks and resets. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value.
+Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later: at most 6 ``hclk`` cycles after the data phase with the functional clocks. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value.
 
 Conflicts and order
 -------------------
@@ -249,7 +249,7 @@ Conflicts and order
    * - requests that meet
      - outcome
    * - AHB write to CTRL while a view set runs
-     - The view set in flight completes. ``enable`` = 0 stops the next view set from starting. A clear acts between two cycles of the running set and loses no event after it.
+     - The view set in flight completes. ``enable`` = 0 stops the next view set from starting. A clear acts between two cycles of the running set and loses no event after it. Clears written before the next transfer starts act once, and a clear caught by either reset may be lost.
    * - View-set frame arriving while the previous set still uses the shadow table
      - ``s_view_tready`` stays low on the first header beat until the table is free, that is until the previous frame's view set has started.
    * - Backprojection samples arriving while their bank half is still in use

@@ -1,0 +1,130 @@
+DESIGN_TOP := coffeeberry
+BUILD ?= build/flow
+THREADS ?= 8
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+RTL_FILES ?= rtl/coffeeberry_pkg.sv $(filter-out rtl/coffeeberry_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := flow/coffeeberry_func.sdc
+SDC_SHIFT := flow/coffeeberry_shift.sdc
+
+include tools/tools.mk
+
+# KIT VIEWS
+# Slow corner, LVT and RVT; SLVT only if timing needs it.
+VTS ?= L R
+cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+MACROS := fakeregfile_128x64 fakeram_256x128
+
+export DESIGN_TOP THREADS PLATFORM_DIR
+export LIB_FILES := $(cell_libs)
+export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+# Small cells with crowded pins, flops without a scan twin, and scan flops, which come in
+# at layout.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDF*
+export FLOW_DIR := flow
+export CORRIDORS ?= flow/corridors.tcl
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+export BUILD_DIR := $(LAYOUT_DIR)
+export SDC_FILE := $(SDC_FUNC)
+export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+export SYNTH_DIR
+export RTL_FILES
+export SYNTH_EFFORT
+
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors
+
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/5_scan.odb
+place: $(LAYOUT_DIR)/8_place.odb
+groute: $(LAYOUT_DIR)/9_groute.odb
+
+# CONTENT STAMPS
+# A stage reruns only when the content of its inputs or settings changes: its stamp is
+# rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON := flow/setup.tcl $(SDC_FUNC)
+SETTINGS := $(VTS) $(DONT_USE) $(PLATFORM_DIR)
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.stamp: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) FORCE
+	$(call stamp,$(SETTINGS) $(SYNTH_EFFORT))
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	$(synth_run)
+	tclsh scripts/cell_count.tcl $@ > $(SYNTH_DIR)/cell_count.txt
+	cat $(SYNTH_DIR)/cell_count.txt
+
+cell-count: $(NETLIST)
+	tclsh scripts/cell_count.tcl $<
+
+# LAYOUT STAGES
+# stage NAME,SCRIPT,INPUT: the stamp and the run of one layout stage.
+define stage
+$(LAYOUT_DIR)/$(1).stamp: $(3) flow/$(2).tcl $(COMMON) $(4) FORCE
+	$$(call stamp,$(SETTINGS))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).stamp
+	$$(call pnr_run,flow/$(2).tcl,$(LAYOUT_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST),$(CORRIDORS) $(wildcard flow/outline.tcl)))
+$(eval $(call stage,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb,$(wildcard flow/macro_placement.tcl)))
+$(eval $(call stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb,$(wildcard flow/pin_placement.tcl)))
+$(eval $(call stage,4_grid,grid,$(LAYOUT_DIR)/3_pins.odb))
+$(eval $(call stage,5_scan,scan_swap,$(LAYOUT_DIR)/4_grid.odb))
+$(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb))
+$(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb))
+$(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
+$(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
+
+# Outline, macro and pin placement become fixed inputs once the RTL is frozen.
+freeze: $(LAYOUT_DIR)/3_pins.odb
+	cp $(LAYOUT_DIR)/outline.tcl $(LAYOUT_DIR)/macro_placement.tcl $(LAYOUT_DIR)/pin_placement.tcl flow/
+
+# CHECKS
+check-floorplan: $(LAYOUT_DIR)/8_place.odb
+	DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The committed case damages the placed block: a turned macro, a pin on the wrong edge,
+# supply in a corridor and a cut chain. The check must fail on each of them.
+check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
+	DEF=$(LAYOUT_DIR)/placed.def BAD_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
+	  openroad -no_splash -exit tests/cases/floorplan_bad/damage.tcl > $(LAYOUT_DIR)/floorplan_bad.log 2>&1
+	! DEF=$(LAYOUT_DIR)/floorplan_bad.def NETLIST=$(NETLIST) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1
+	grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log
+	for name in macro_orient pin_sides corridor_supply scan_chains; do \
+	  grep -q "^FAIL $$name" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "not detected: $$name"; exit 1; }; \
+	done
+
+early: $(LAYOUT_DIR)/8_place.odb
+	signoff run signoff/coffeeberry.toml --early $(LAYOUT_DIR)/placed.def
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Runs one more layout script in the flow's settings, as for a report (SCRIPT=file.tcl).
+run-script:
+	$(call pnr_run,$(SCRIPT),$(LAYOUT_DIR)/$(notdir $(SCRIPT)).log)
+	cat $(LAYOUT_DIR)/$(notdir $(SCRIPT)).log
+
+# Corridors go where a global route without them shows the least vertical demand.
+corridors:
+	$(MAKE) groute BUILD=$(BUILD)/profile CORRIDORS=/dev/null
+	tclsh flow/choose_corridors.tcl $(BUILD)/profile/layout/vertical_demand.txt flow/corridors.tcl
+	cat flow/corridors.tcl

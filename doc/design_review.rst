@@ -1,0 +1,99 @@
+Coffeeberry projector slice: design review
+==========================================
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Rows S1 to S4 come from a second review of the plan, and rows D1 and D2 record changes that the specification made to the plan's stall rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Forward projection at dv = 0.5, v0 = 0.25 puts four lane-rows on rows 1 to 3 in every column, so at two lane-rows per cycle a view set takes 2,048 cycles.
+     - Lanes with the same row add their contributions ahead of the crossbar, so each bank receives at most two lane-rows per cycle for dv >= 0.5.
+     - bench run ``forward_steps`` (dv = 0.5, 0.75, 1.0 against the model, interval within 1,100)
+   * - R2
+     - high
+     - In raster order a word written back at the end of a row is needed again at the start of the next, and a read issued before the write-back returns a stale copy.
+     - Serpentine order, and every write-back overwrites matching entries of the fetch queue, including a fetch issued in the same cycle.
+     - bench run ``merge_return``
+   * - R3
+     - medium
+     - Raster order needs two new words per bank at each row wrap (64 stall cycles per view set) and a forward switch of 13 cycles or more.
+     - Serpentine order, and the fetch for a new position is issued from the geometry output into a queue sized for every word in flight.
+     - bench run ``workload`` (viewset_cycles, switch_cycles)
+   * - R4
+     - medium
+     - dv = 2 with v0 = 3.95 and 4.05 in one tile needs 17 rows, one more than the window.
+     - The rows condition over the tile is stated and checked by the host. A lane-column outside the window adds nothing and is counted in ERR_WINDOW.
+     - bench run ``window``
+   * - R5
+     - high
+     - rst_n alone after one AHB write repeats the command, and after two writes CTRL reads back a value that the core does not use.
+     - Each side publishes a synchronised alive flag. While the other side is down the handshake is held, and the first transfer afterwards carries the whole image. The held image changes only after its acknowledge.
+     - bench runs ``reset_core``, ``reset_sweep``
+   * - R6
+     - medium
+     - With rst_n low the gate enables fall, the stream units see no edge, and tready and tvalid stay unknown after release.
+     - The synchronised reset is ORed into every clock-gate enable, and the minimum reset length covers synchroniser, gate latch and handshake.
+     - four-state simulation of the reset, bench run ``backpressure``
+   * - R7
+     - medium
+     - A write in the first hclk cycle after hresetn release is lost while a release synchroniser still holds the slave in reset.
+     - ahb_regs uses hresetn directly as a synchronous reset.
+     - bench run ``registers``
+   * - R8
+     - medium
+     - switch_cycles is defined between two internal events, so the bench cannot measure it at the ports.
+     - The design measures the latency itself and keeps the largest value in PERF_SWITCH.
+     - bench run ``workload`` (FIGURE switch_cycles)
+   * - R9
+     - high
+     - Two stacked tile buffers are 168 um tall, so with the bank row above them the layout needs about 206 um of height.
+     - Four tile buffers in one row at the south-east, banks in one row across the north.
+     - first placement, floorplan check
+   * - R10
+     - medium
+     - Rails and M8 straps are both horizontal, so most rails never reach the mesh, and no stack can land in the reserved M7 corridors.
+     - Vertical M5 and horizontal M6 straps join the rails to the M8/M9 mesh, and supply crosses the corridors on M6.
+     - sign-off grid and ir checks, corridor check (after routing)
+   * - R11
+     - medium
+     - The locked cell ceiling of 168,000 lets a netlist three times the planned size pass the size check.
+     - None: the ceiling stays, since synthesis settings alone move the count by half. The planned size is held by our own count with LANES.
+     - cell count table in the plan
+   * - S1
+     - high
+     - Forward projection at a serpentine turn at 0.75 channel per column: word 13 is fetched while it is still being summed, then the older copy overwrites the bank and the second column's contribution is lost.
+     - The write-back of a word, after its last add, overwrites every queued fetch of that word, so the copy that re-enters is final.
+     - bench run ``merge_return``
+   * - S2
+     - high
+     - Forward projection after backprojection or after a reset starts on banks that hold samples or stale sums.
+     - Each half carries a clean state. A forward view set waits until its half is clean, and a half that is not is cleared first (64 cycles).
+     - bench run ``mode_switch``
+   * - S3
+     - medium
+     - A reset of one domain, asserted asynchronously into synchronous logic of the running domain, violates setup at the handshake flops.
+     - Neither reset acts as a reset in the other domain. Only the synchronised alive flags carry it, and the handshake waits for both.
+     - bench runs ``reset_core``, ``reset_fabric``, ``reset_sweep``
+   * - S4
+     - medium
+     - A two-word prefetch buffer holds too few words at a position switch at one channel per column, so the new position's first fetch waits and the switch takes 9 to 13 cycles.
+     - The fetch queue holds every word that can enter during the fetch-to-add latency, and the fetch is issued from the geometry output.
+     - bench runs ``workload``, ``merge_return``
+   * - D1
+     - low
+     - The plan stalls the sequencer for a column that needs two new words from one bank. A stall would have to stop about ten pipeline stages within one cycle at 1.5 GHz.
+     - Consecutive columns of one position must be at most two channels apart, which the host checks, as it checks the rows condition. A larger step is counted in ERR_STEP.
+     - bench run ``errors``
+   * - D2
+     - low
+     - The plan stalls forward projection below dv = 0.5, where three lanes share a row.
+     - The header sets 1, 2, 4 or 8 passes per column, with lane l in pass l mod k. A third lane on one row in a pass is counted in ERR_STEP.
+     - bench run ``forward_steps`` (dv = 0.3 in two passes)

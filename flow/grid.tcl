@@ -1,0 +1,89 @@
+read_db $::env(BUILD_DIR)/3_pins.odb
+source $::env(FLOW_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 -halo_width_y 2
+
+# PIN CHANNELS
+# The channel west of every macro is kept for its pins' wires and for hold buffers placed
+# later at its mouth, so the placer spreads no cell into it.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  set channel [expr {[$master getName] eq "fakeram_256x128" ? 5.0 : 4.5}]
+  create_blockage -soft -region [list [expr {[$box xMin] / double($dbu) - $channel}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# POWER GRID
+# M1/M2 rails, M5/M6 straps at the kit's 5.4 um pitch that join them, M7 straps outside the
+# HBM corridors up to the M8/M9 mesh, whose M9 straps are the supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's default cut pitches break via spacing from M6 up, so they are set here.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro M4 supply pins join M5 straps over each macro.
+define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# CORRIDORS
+# No supply shape or via may touch M7 inside a corridor; the supply crosses it on M6.
+set corridor_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend corridor_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      if {"M7" ni $layers} continue
+      foreach corridor $corridor_boxes {
+        lassign $corridor low high
+        if {[$box xMax] > $low && [$box xMin] < $high} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "supply shapes removed from the M7 corridors: $removed"
+
+write_db $build/4_grid.odb

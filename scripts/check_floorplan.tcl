@@ -1,0 +1,311 @@
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+read_def $::env(DEF)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok name detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS %-18s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-18s %s" $name $detail]
+    incr failures
+  }
+}
+proc listing {names} {
+  expr {[llength $names] ? [lrange $names 0 5] : "none"}
+}
+proc um {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+
+# UTILISATION
+# The base netlist counts each register as its scan flop, as in the floorplan stage.
+set file [open $::env(NETLIST)]
+set text [read $file]
+close $file
+set base_area 0.0
+foreach {match master} [regexp -all -inline -line {^\s*(\w+)\s+\S+\s*\($} $text] {
+  regsub {^DFFHQNx(\d)_} $master {SDFHx\1_} master
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} continue
+  set base_area [expr {$base_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+}
+set utilisation [expr {100 * $base_area / ($core_width * $core_height)}]
+set target [expr {[info exists ::env(UTILISATION_PCT)] ? $::env(UTILISATION_PCT) : 52.0}]
+result [expr {abs($utilisation - $target) <= 0.5}] utilisation [format "%.2f%% of the core on the base netlist, target %.1f%%" $utilisation $target]
+set aspect [expr {$core_width / $core_height}]
+result [expr {abs($aspect - 1.3) <= 0.01}] aspect [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
+
+# MACROS
+set banks {}
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set index [lindex [regexp -all -inline {\[(\d+)\]} [plain [$inst getName]]] end]
+  if {$master eq "fakeregfile_128x64"} { lappend banks [list $index $inst] }
+  if {$master eq "fakeram_256x128"} { lappend tiles [list $index $inst] }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] { lindex $entry 1 }]
+set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+result [expr {[llength $banks] == 16 && [llength $tiles] == 4}] macro_count "[llength $banks] row banks, [llength $tiles] tile buffers"
+
+set turned [lmap inst [concat $banks $tiles] { expr {[$inst getOrient] eq "R0" ? [continue] : [plain [$inst getName]]} }]
+result [expr {![llength $turned]}] macro_orient "not R0: [listing $turned]"
+set loose [lmap inst [concat $banks $tiles] { expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER} ? [continue] : [plain [$inst getName]]} }]
+result [expr {![llength $loose]}] macro_fixed "not fixed: [listing $loose]"
+
+set misplaced {}
+set row_y [lsort -unique [lmap inst $banks { [$inst getBBox] yMin }]]
+foreach inst $banks {
+  set bank [lsearch -exact $banks $inst]
+  set per_row [expr {[llength $row_y] == 1 ? 16 : 8}]
+  set box [$inst getBBox]
+  if {$bank % $per_row > 0 && [[[lindex $banks [expr {$bank - 1}]] getBBox] xMax] >= [$box xMin]} { lappend misplaced [plain [$inst getName]] }
+  if {[um [expr {[$core yMax] - [$box yMax]}]] > 20 + ($bank / $per_row) * 38} { lappend misplaced [plain [$inst getName]] }
+}
+result [expr {[llength $row_y] <= 2 && ![llength $misplaced]}] bank_row "[llength $row_y] rows at the north edge, out of order or place: [listing $misplaced]"
+set misplaced {}
+foreach inst $tiles {
+  set box [$inst getBBox]
+  if {abs([$box yMin] - [$core yMin]) > $dbu} { lappend misplaced [plain [$inst getName]] }
+}
+if {abs([[[lindex $tiles end] getBBox] xMax] - [$core xMax]) > $dbu} { lappend misplaced [plain [[lindex $tiles end] getName]] }
+result [expr {![llength $misplaced]}] tile_row "off the south-east corner: [listing $misplaced]"
+
+# KEEP-OUTS
+# A placement blockage covers the pin channel west of every macro.
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set open_channels {}
+foreach inst [concat $banks $tiles] {
+  set box [$inst getBBox]
+  set covered 0
+  foreach area $blockages {
+    if {abs([$area xMax] - [$box xMin]) <= 10 && [um [expr {[$area xMax] - [$area xMin]}]] >= 4.0 && [$area yMin] <= [$box yMin] + 10 && [$area yMax] >= [$box yMax] - 10} {
+      set covered 1
+    }
+  }
+  if {!$covered} { lappend open_channels [plain [$inst getName]] }
+}
+result [expr {![llength $open_channels]}] pin_channels "no channel blockage west of: [listing $open_channels]"
+
+# PINS
+set bank_bottom [tcl::mathfunc::min {*}[lmap inst $banks { [$inst getBBox] yMin }]]
+set tile_top [[[lindex $tiles 0] getBBox] yMax]
+set wrong {}
+set layers {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] { foreach box [$pin getBoxes] { dict set layers supply [[$box getTechLayer] getName] 1 } }
+    continue
+  }
+  set pin [lindex [$term getBPins] 0]
+  if {$pin eq ""} { lappend wrong "$name:unplaced"; continue }
+  set box [lindex [$pin getBoxes] 0]
+  dict set layers signal [[$box getTechLayer] getName] 1
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [expr {$y >= [$die yMax] - 1000 ? "north" : $y <= [$die yMin] + 1000 ? "south" : $x >= [$die xMax] - 1000 ? "east" : "west"}]
+  if {[regexp {^[sm]_view_} $name]} {
+    if {$edge ne "north"} { lappend wrong "$name:$edge" }
+    if {[regexp {tdata\[(\d+)\]} $name -> bit] && [llength $row_y] == 1} {
+      set span [[lindex $banks [expr {$bit / 16}]] getBBox]
+      if {$x < [$span xMin] - 5000 || $x > [$span xMax]} { lappend wrong "$name:not above bank [expr {$bit / 16}]" }
+    }
+  } elseif {[regexp {^[sm]_tile_} $name]} {
+    if {$edge ne "east" || $y < $tile_top || $y > $bank_bottom} { lappend wrong "$name:$edge" }
+  } elseif {$edge ne "south"} {
+    lappend wrong "$name:$edge"
+  }
+}
+result [expr {![llength $wrong]}] pin_sides "on the wrong edge or bank: [listing $wrong]"
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {[$clock_box xMin] / double([$die dx])}]
+result [expr {abs($clock_x - 0.5) < 0.1}] clock_pin [format "clk at %.2f of the south edge" $clock_x]
+set signal_layers [lsort [dict keys [dict get $layers signal]]]
+set supply_layers [lsort [dict keys [dict get $layers supply]]]
+result [expr {[llength [lsearch -all -inline -not -regexp $signal_layers {^M[4-7]$}]] == 0 && $supply_layers eq "M9"}] pin_layers \
+  "signal pins on $signal_layers, supply pins on $supply_layers"
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7 in every stage of the flow and in any wire of the layout.
+set settings {}
+foreach script [glob $::env(FLOW_DIR)/*.tcl] {
+  set file [open $script]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {set_routing_layers.*-signal\s+(\S+)} $line -> range]} { lappend settings $range }
+  }
+  close $file
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires }
+  }
+}
+result [expr {[llength $settings] && [lsort -unique $settings] eq "M2-M7" && !$high_wires}] routing_layers \
+  "flow settings [lsort -unique $settings], $high_wires signal shapes above M7"
+
+# CORRIDORS
+# Full-height M7 blockages, a third of the core width in all, with no supply on M7 or its vias.
+set corridor_width 0
+set short 0
+set corridors {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M7"} continue
+  lappend corridors [list [$box xMin] [$box xMax]]
+  set corridor_width [expr {$corridor_width + [um [$box getDX]]}]
+  if {[$box yMin] > [$core yMin] || [$box yMax] < [$core yMax]} { incr short }
+}
+set share [expr {$corridor_width / $core_width}]
+result [expr {abs($share - 1 / 3.0) <= 0.01 && !$short}] corridor_width [format "%d corridors, %.1f um, %.3f of the core width, %d short" [llength $corridors] $corridor_width $share $short]
+set intruders 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set touched [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set touched [list [[$box getTechLayer] getName]]
+      }
+      if {"M7" ni $touched} continue
+      foreach corridor $corridors {
+        if {[$box xMax] > [lindex $corridor 0] && [$box xMin] < [lindex $corridor 1]} { incr intruders }
+      }
+    }
+  }
+}
+result [expr {!$intruders}] corridor_supply "$intruders supply shapes or vias on M7 in the corridors"
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] to scan_out[i] through SI and QN, buffers and inverters
+# allowed, and holds flops of one clock: chains 0 to 14 clk, chain 15 hclk.
+set domain {}
+foreach clock {clk hclk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+proc loads_through_buffers {net {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set parity [expr {[regexp {INV} $master] ? !$inverted : $inverted}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[loads_through_buffers [$output getNet] $parity] }
+      }
+    } else {
+      lappend found [list pin $iterm $inverted]
+    }
+  }
+  foreach term [$net getBTerms] { lappend found [list port $term $inverted] }
+  return $found
+}
+set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+set visited {}
+set lengths {}
+set chain_faults {}
+set last_flops {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set clocks {}
+  set end ""
+  while {$net ne "NULL" && [llength $flops] <= [llength $scan_flops]} {
+    set next ""
+    foreach {kind load inverted} [concat {*}[loads_through_buffers $net]] {
+      if {$kind eq "port"} {
+        if {[$load getName] eq "scan_out\[$chain\]"} { set end [$load getName] }
+      } elseif {[[$load getMTerm] getName] eq "SI"} {
+        set next [$load getInst]
+      }
+    }
+    if {$next eq "" || [dict exists $visited [$next getName]]} break
+    dict set visited [$next getName] $chain
+    lappend flops [$next getName]
+    if {[dict exists $domain [$next getName]]} { dict set clocks [dict get $domain [$next getName]] 1 }
+    set net [[$next findITerm QN] getNet]
+  }
+  set expected [expr {$chain < 15 ? "clk" : "hclk"}]
+  if {$end eq ""} { lappend chain_faults "chain $chain does not reach scan_out" }
+  if {[dict keys $clocks] ne $expected} { lappend chain_faults "chain $chain clocks [dict keys $clocks]" }
+  if {$chain < 15} { lappend lengths [llength $flops] }
+  lappend last_flops [lindex $flops end]
+}
+set outside [expr {[llength $scan_flops] - [dict size $visited]}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+result [expr {![llength $chain_faults] && !$outside}] scan_chains "[dict size $visited] flops in 16 chains, $outside outside, faults: [listing $chain_faults]"
+result [expr {$longest - $shortest <= max(2, 0.02 * $longest)}] scan_balance "clk chains $shortest to $longest flops"
+
+# No chain ends on a flop whose D comes from the other clock.
+set crossing_ends {}
+foreach name $last_flops {
+  if {$name eq "" || ![dict exists $domain $name]} continue
+  set cell [get_cells [plain $name]]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] ne "D"} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set source [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName]
+      if {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $name]} { lappend crossing_ends [plain $name] }
+    }
+  }
+}
+result [expr {![llength $crossing_ends]}] chain_ends "ending on a crossing: [listing [lsort -unique $crossing_ends]]"
+
+# Every other flop is a reset synchroniser's asynchronous-clear flop, and every scan enable
+# comes from scan_en through buffers and pairs of inverters.
+set other_flops [lmap inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  expr {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master] ? [plain [$inst getName]] : [continue]}
+}]
+set enables [lmap load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+  lassign $load kind iterm inverted
+  expr {$kind eq "pin" && !$inverted && [[$iterm getMTerm] getName] eq "SE" ? [$iterm getInst] : [continue]}
+}]
+set gates [llength [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+result [expr {![llength $other_flops] && [llength $enables] == [llength $scan_flops] + $gates}] scan_enable \
+  "[llength $enables] SE pins on scan_en for [llength $scan_flops] scan flops and $gates clock gates; flops without scan: [listing $other_flops]"
+
+# THRESHOLDS
+set counts {L 0 R 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} { dict incr counts $flavour }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
+result [expr {$slvt <= 25.0}] slvt_share [format "%.1f%% of %d cells" $slvt $cells]
+
+if {$failures} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
