@@ -60,6 +60,7 @@ module coffeeberry
   logic         clear_pulse;
 
   // streams between skid buffers and units
+  logic         view_slice_ready;
   logic         view_in_valid;
   logic         view_in_ready;
   logic [256:0] view_in_data;
@@ -205,11 +206,12 @@ module coffeeberry
   );
 
   // STREAM PORTS
+  // view_rx drives s_view_tready, so that it can hold a control beat at the port.
   skid_buffer #(.WIDTH(257)) u_view_in (
     .clk     (clk),
     .rst_n   (core_rst_n),
-    .s_valid (s_view_tvalid),
-    .s_ready (s_view_tready),
+    .s_valid (s_view_tvalid & s_view_tready),
+    .s_ready (view_slice_ready),
     .s_data  ({s_view_tlast, s_view_tdata}),
     .m_valid (view_in_valid),
     .m_ready (view_in_ready),
@@ -254,11 +256,16 @@ module coffeeberry
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
+    .port_valid         (s_view_tvalid),
+    .port_last          (s_view_tlast),
+    .port_ready         (s_view_tready),
+    .slice_ready        (view_slice_ready),
     .s_valid            (view_in_valid),
     .s_ready            (view_in_ready),
     .s_data             (view_in_data[255:0]),
     .s_last             (view_in_data[256]),
     .shadow_busy        (shadow_busy),
+    .table_swap         (table_swap),
     .half_free          (half_free),
     .frame_start        (frame_start),
     .frame_forward      (frame_forward),

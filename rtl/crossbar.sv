@@ -23,7 +23,7 @@ module crossbar
   input  logic [31:0] part_w [LANES],
 
   // FORWARD ROUTING, stage 9
-  output logic [31:0] lower_addend [BANKS][2],   // row r = b of its group, bins c and c+1
+  output logic [31:0] lower_addend [BANKS][2],   // row r = b of its group, low and high word half
   output logic [31:0] upper_addend [BANKS][2]    // row r+1 = b of its group
 );
 
@@ -92,9 +92,11 @@ module crossbar
   logic [LANES-1:0] group_head;
   logic [LANES-1:0] group_partner [4][LANES];
   logic [3:0] group_row [LANES];
+  logic group_parity;
 
   always_ff @(posedge clk) begin
     group_head <= head;
+    group_parity <= pair_offset;
     for (int k = 0; k < 4; k++) begin
       group_partner[k] <= partner;
     end
@@ -110,6 +112,7 @@ module crossbar
   logic [31:0] sum_w [LANES];
   logic [LANES-1:0] sum_head;
   logic [3:0] sum_row [LANES];
+  logic sum_parity;
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -142,10 +145,13 @@ module crossbar
     end
     sum_head <= group_head;
     sum_row <= group_row;
+    sum_parity <= group_parity;
   end
 
   // BANK ROUTING
+  // Bins c and c+1 go to the low and high word half for even c, swapped for odd c.
   logic [31:0] group_bin [LANES][4];
+  logic [31:0] group_half [LANES][4];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -153,6 +159,9 @@ module crossbar
       group_bin[l][1] = sum_u[l] - sum_w[l];
       group_bin[l][2] = sum_v[l] - sum_w[l];
       group_bin[l][3] = sum_w[l];
+      for (int k = 0; k < 4; k++) begin
+        group_half[l][k] = sum_parity ? group_bin[l][k ^ 1] : group_bin[l][k];
+      end
     end
   end
 
@@ -165,10 +174,10 @@ module crossbar
         upper = '0;
         for (int l = 0; l < LANES; l++) begin
           if (sum_head[l] && sum_row[l] == 4'(b)) begin
-            lower = lower | group_bin[l][k];
+            lower = lower | group_half[l][k];
           end
           if (b > 0 && sum_head[l] && sum_row[l] == 4'(b - 1)) begin
-            upper = upper | group_bin[l][k + 2];
+            upper = upper | group_half[l][k + 2];
           end
         end
         lower_addend[b][k] = lower;

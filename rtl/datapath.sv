@@ -58,10 +58,24 @@ module datapath
     logic last;
   } op_t;
 
+  typedef struct packed {
+    op_kind_t kind;
+    logic forward;
+    logic [7:0] column;
+    logic [LANES-1:0] lane_mask;
+    logic read_pair;
+    logic write_pair;
+    logic last;
+  } late_op_t;
+
   // OP PIPELINE
-  // Stage k holds the op issued k cycles earlier.
+  // Stage k holds the op issued k cycles earlier. The bank address and the first flag
+  // are used up by stage 4 and are not carried further.
+  localparam int EARLY = 4;
+
   logic [STAGES:1] valid;
-  op_t op [1:STAGES];
+  op_t op [1:EARLY];
+  late_op_t late [EARLY + 1:STAGES];
   logic [STAGES:1] column_op;
   logic [STAGES:1] forward_column;
   logic [STAGES:1] back_column;
@@ -86,17 +100,33 @@ module datapath
     op[1].write_pair <= issue_write_pair;
     op[1].first <= issue_first;
     op[1].last <= issue_last;
-    for (int k = 2; k <= STAGES; k++) begin
+    for (int k = 2; k <= EARLY; k++) begin
       op[k] <= op[k - 1];
+    end
+    late[EARLY + 1].kind <= op[EARLY].kind;
+    late[EARLY + 1].forward <= op[EARLY].forward;
+    late[EARLY + 1].column <= op[EARLY].column;
+    late[EARLY + 1].lane_mask <= op[EARLY].lane_mask;
+    late[EARLY + 1].read_pair <= op[EARLY].read_pair;
+    late[EARLY + 1].write_pair <= op[EARLY].write_pair;
+    late[EARLY + 1].last <= op[EARLY].last;
+    for (int k = EARLY + 2; k <= STAGES; k++) begin
+      late[k] <= late[k - 1];
     end
   end
 
   always_comb begin
-    for (int k = 1; k <= STAGES; k++) begin
+    for (int k = 1; k <= EARLY; k++) begin
       column_op[k] = valid[k] && (op[k].kind == OP_COLUMN);
-      forward_column[k] = column_op[k] && op[k].forward;
-      back_column[k] = column_op[k] && !op[k].forward;
       forward_op[k] = op[k].forward;
+    end
+    for (int k = EARLY + 1; k <= STAGES; k++) begin
+      column_op[k] = valid[k] && (late[k].kind == OP_COLUMN);
+      forward_op[k] = late[k].forward;
+    end
+    for (int k = 1; k <= STAGES; k++) begin
+      forward_column[k] = column_op[k] && forward_op[k];
+      back_column[k] = column_op[k] && !forward_op[k];
     end
   end
 
@@ -170,7 +200,7 @@ module datapath
   always_comb begin
     outside_count = '0;
     for (int l = 0; l < LANES; l++) begin
-      outside_count = outside_count + 4'(op[5].lane_mask[l] && !in_window[l]);
+      outside_count = outside_count + 4'(late[5].lane_mask[l] && !in_window[l]);
     end
   end
 
@@ -183,14 +213,14 @@ module datapath
   end
 
   // LANE CONTROL DELAYS
-  logic [7:0] channel_delay [6:7];
+  logic channel_parity [6:7];
   logic [7:0] channel_fraction_delay [6:8];
   logic [3:0] row_delay [LANES][6:7];
   logic [LANES-1:0] in_window_delay [6:11];
 
   always_ff @(posedge clk) begin
-    channel_delay[6] <= channel_late;
-    channel_delay[7] <= channel_delay[6];
+    channel_parity[6] <= channel_late[0];
+    channel_parity[7] <= channel_parity[6];
     channel_fraction_delay[6] <= channel_fraction_late;
     channel_fraction_delay[7] <= channel_fraction_delay[6];
     channel_fraction_delay[8] <= channel_fraction_delay[7];
@@ -226,12 +256,12 @@ module datapath
 
   // MERGE TRACKER
   logic channel_step_error;
-  logic [4:1] queue_hit;
+  logic [9:6] queue_hit;
   logic arrival_forwarded;
   logic [1:0] fill;
   logic evict_slot;
-  logic [1:0][1:0] select_first;
-  logic [1:0][1:0] select_second;
+  logic [1:0][2:0] base;
+  logic [1:0][1:0] update;
 
   merge_tracker u_merge_tracker (
     .clk(clk),
@@ -250,8 +280,8 @@ module datapath
     .arrival_forwarded(arrival_forwarded),
     .fill(fill),
     .evict_slot(evict_slot),
-    .select_first(select_first),
-    .select_second(select_second),
+    .base(base),
+    .update(update),
     .write_back(bank_write),
     .write_address(bank_write_address)
   );
@@ -276,8 +306,8 @@ module datapath
       .sample_high(sample_high[l]),
       .back_multiply_early(back_column[8]),
       .channel_fraction_late(channel_fraction_delay[8]),
-      .keep_sum(!(op[11].lane_mask[l] && in_window_delay[11][l])),
-      .old_sum(tile_rdata[2 * op[12].read_pair + l / 4][32 * (l % 4) +: 32]),
+      .keep_sum(!(late[11].lane_mask[l] && in_window_delay[11][l])),
+      .old_sum(tile_rdata[2 * late[12].read_pair + l / 4][32 * (l % 4) +: 32]),
       .remainder(remainder[l]),
       .part_u(part_u[l]),
       .part_v(part_v[l]),
@@ -298,14 +328,14 @@ module datapath
     for (int l = 0; l < LANES; l++) begin
       gather_row[l] = row_delay[l][7];
       forward_row[l] = row_delay[l][7];
-      active[l] = forward_column[7] && op[7].lane_mask[l] && in_window_delay[7][l];
+      active[l] = forward_column[7] && late[7].lane_mask[l] && in_window_delay[7][l];
     end
   end
 
   crossbar u_crossbar (
     .clk(merge_clock),
     .bank_data(bank_rdata),
-    .pair_offset(channel_delay[7][0]),
+    .pair_offset(channel_parity[7]),
     .gather_row(gather_row),
     .sample_low(sample_low),
     .sample_high(sample_high),
@@ -344,8 +374,8 @@ module datapath
       .arrival_forwarded(arrival_forwarded),
       .fill_early(fill),
       .evict_slot_early(evict_slot),
-      .select_first_early(select_first),
-      .select_second_early(select_second),
+      .base_early(base),
+      .update_early(update),
       .write_data(bank_wdata[b])
     );
   end
@@ -381,13 +411,13 @@ module datapath
       tile_write[i] = 1'b0;
       tile_address[i] = op[1].column;
       tile_wdata[i] = sum_word[i % 2];
-      if (back_write && op[13].write_pair == pair) begin
+      if (back_write && late[13].write_pair == pair) begin
         tile_request[i] = 1'b1;
         tile_write[i] = 1'b1;
-        tile_address[i] = op[13].column;
-      end else if (back_read && op[9].read_pair == pair) begin
+        tile_address[i] = late[13].column;
+      end else if (back_read && late[9].read_pair == pair) begin
         tile_request[i] = 1'b1;
-        tile_address[i] = op[9].column;
+        tile_address[i] = late[9].column;
       end else if (forward_read && op[1].read_pair == pair) begin
         tile_request[i] = 1'b1;
       end
@@ -401,7 +431,7 @@ module datapath
     if (!rst_n) begin
       set_done <= 1'b0;
     end else begin
-      set_done <= (valid[10] && op[10].forward && op[10].last) || (valid[13] && !op[13].forward && op[13].last);
+      set_done <= (valid[10] && late[10].forward && late[10].last) || (valid[13] && !late[13].forward && late[13].last);
     end
   end
 

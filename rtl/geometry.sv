@@ -102,9 +102,11 @@ module geometry
 
   // STAGE 1: inner factors in carry-save form
   // S = 2^8 c0 + 2^2 (x P + y Q), with P = cxx x + cxy y + 4 cx and Q = cyy y + 4 cy.
-  logic [31:0] inner_p [3][2];
-  logic [31:0] inner_q [3][2];
-  logic [31:0] constant_term [3];
+  // P and Q are kept to 30 bits and the constant without its zero low byte, because
+  // the rest never reaches the 32-bit result.
+  logic [29:0] inner_p [3][2];
+  logic [29:0] inner_q [3][2];
+  logic [31:8] constant_term [3];
   logic [3:0] x_late [3];
   logic [3:0] y_late [3];
 
@@ -144,24 +146,29 @@ module geometry
       end
       {level_p3[1], level_p3[0]} = carry_save(level_p2[0], level_p2[1], level_p2[2]);
       level_p3[2] = level_p2[3];
-      {inner_p[q][1], inner_p[q][0]} <= carry_save(level_p3[0], level_p3[1], level_p3[2]);
+      {level_p3[1], level_p3[0]} = carry_save(level_p3[0], level_p3[1], level_p3[2]);
+      inner_p[q][0] <= level_p3[0][29:0];
+      inner_p[q][1] <= level_p3[1][29:0];
 
       {level_q1[1], level_q1[0]} = carry_save(rows_q[0], rows_q[1], rows_q[2]);
       level_q1[2] = rows_q[3];
       level_q1[3] = rows_q[4];
       {level_q2[1], level_q2[0]} = carry_save(level_q1[0], level_q1[1], level_q1[2]);
       level_q2[2] = level_q1[3];
-      {inner_q[q][1], inner_q[q][0]} <= carry_save(level_q2[0], level_q2[1], level_q2[2]);
+      {level_q2[1], level_q2[0]} = carry_save(level_q2[0], level_q2[1], level_q2[2]);
+      inner_q[q][0] <= level_q2[0][29:0];
+      inner_q[q][1] <= level_q2[1][29:0];
 
       // the dv function is only scaled by the plane index, so it is not rounded
-      constant_term[q] <= {coefficients[q][23:0], 8'b0} + ((q == 2) ? 32'd0 : 32'd32768);
+      constant_term[q] <= coefficients[q][23:0] + ((q == 2) ? 24'd0 : 24'd128);
       x_late[q] <= x[q];
       y_late[q] <= y[q];
     end
   end
 
   // STAGE 2: outer products, reduced to four rows
-  logic [31:0] partial [3][4];
+  // Every row is a multiple of 4, so the two low bits are not kept.
+  logic [31:2] partial [3][4];
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 3; q++) begin
@@ -169,13 +176,14 @@ module geometry
       logic [31:0] level_1 [12];
       logic [31:0] level_2 [8];
       logic [31:0] level_3 [6];
+      logic [31:0] level_4 [4];
       for (int i = 0; i < 4; i++) begin
-        rows[i] = x_late[q][i] ? (inner_p[q][0] << (i + 2)) : 32'd0;
-        rows[4 + i] = x_late[q][i] ? (inner_p[q][1] << (i + 2)) : 32'd0;
-        rows[8 + i] = y_late[q][i] ? (inner_q[q][0] << (i + 2)) : 32'd0;
-        rows[12 + i] = y_late[q][i] ? (inner_q[q][1] << (i + 2)) : 32'd0;
+        rows[i] = x_late[q][i] ? (32'(inner_p[q][0]) << (i + 2)) : 32'd0;
+        rows[4 + i] = x_late[q][i] ? (32'(inner_p[q][1]) << (i + 2)) : 32'd0;
+        rows[8 + i] = y_late[q][i] ? (32'(inner_q[q][0]) << (i + 2)) : 32'd0;
+        rows[12 + i] = y_late[q][i] ? (32'(inner_q[q][1]) << (i + 2)) : 32'd0;
       end
-      rows[16] = constant_term[q];
+      rows[16] = {constant_term[q], 8'b0};
 
       for (int g = 0; g < 5; g++) begin
         {level_1[2 * g + 1], level_1[2 * g]} = carry_save(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
@@ -191,18 +199,24 @@ module geometry
       level_3[4] = level_2[6];
       level_3[5] = level_2[7];
       for (int g = 0; g < 2; g++) begin
-        {partial[q][2 * g + 1], partial[q][2 * g]} <= carry_save(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+        {level_4[2 * g + 1], level_4[2 * g]} = carry_save(level_3[3 * g], level_3[3 * g + 1], level_3[3 * g + 2]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        partial[q][k] <= level_4[k][31:2];
       end
     end
   end
 
   // STAGE 3: function values
-  logic [31:0] rounded_u;
-  logic [31:0] rounded_v0;
-  logic [31:0] step_dv;
+  // Only the channel and its weight are kept of u.
+  logic [31:16] rounded_u;
+  logic [31:2] rounded_v0;
+  logic [31:2] step_dv;
 
   always_ff @(posedge clk) begin
-    rounded_u <= partial[0][0] + partial[0][1] + partial[0][2] + partial[0][3];
+    logic [31:2] u_sum;
+    u_sum = partial[0][0] + partial[0][1] + partial[0][2] + partial[0][3];
+    rounded_u <= u_sum[31:16];
     rounded_v0 <= partial[1][0] + partial[1][1] + partial[1][2] + partial[1][3];
     step_dv <= partial[2][0] + partial[2][1] + partial[2][2] + partial[2][3];
   end
@@ -212,8 +226,8 @@ module geometry
   // STAGE 4: lane rows
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      logic [31:0] rounded_v;
-      rounded_v = rounded_v0 + 32'(l) * step_dv;
+      logic [31:2] rounded_v;
+      rounded_v = rounded_v0 + 30'(l) * step_dv;
       row[l] <= rounded_v[31:24];
       row_fraction[l] <= rounded_v[23:16];
     end

@@ -2,43 +2,37 @@
 module merge (
   input  logic clk,                          // gated merge clock
 
-  input  logic [31:0] lower_addend [2],      // stage 9, bins c and c+1
+  input  logic [31:0] lower_addend [2],      // stage 9, low and high word half
   input  logic [31:0] upper_addend [2],      // stage 9
   input  logic [63:0] read_data,             // bank read data of the fetch in queue stage 8
 
-  input  logic [4:1] queue_hit,              // write-back matches the fetch in stage 5 + k
+  input  logic [9:6] queue_hit,              // write-back matches the fetch in this stage
   input  logic arrival_forwarded,            // stage 8 entry already holds written-back data
-  input  logic [1:0] fill_early,              // stage 9, slot takes the entering word
-  input  logic evict_slot_early,              // stage 9
-  input  logic [1:0][1:0] select_first_early,    // stage 9, slot and half of bin c
-  input  logic [1:0][1:0] select_second_early,   // stage 9, slot and half of bin c+1
+  input  logic [1:0] fill_early,             // stage 9, slot takes the entering word
+  input  logic evict_slot_early,             // stage 9
+  input  logic [1:0][2:0] base_early,        // stage 9, one-hot per half: slot 0, slot 1, entering word
+  input  logic [1:0][1:0] update_early,      // stage 9, slot and half that take the sum
 
   output logic [63:0] write_data            // stage 10
 );
 
   // ADDENDS AND CONTROL
-  // Each bank keeps its own copies of the stage-10 control: the accumulate selects once
-  // per slot half and addend, the write-back select once per 16 bits.
+  // Each bank keeps its own copies of the stage-10 control, the write-back select once
+  // per 16 bits.
   logic [31:0] lower [2];
   logic [31:0] upper [2];
-  logic [1:0][1:0] fill;
+  logic [1:0] fill;
   logic [3:0] evict_slot;
-  logic [1:0][1:0] select_first;
-  logic [1:0][1:0] select_second;
-  logic [1:0][1:0] select_first_upper;
-  logic [1:0][1:0] select_second_upper;
+  logic [1:0][2:0] base;
+  logic [1:0][1:0] update;
 
   always_ff @(posedge clk) begin
     lower <= lower_addend;
     upper <= upper_addend;
-    for (int s = 0; s < 2; s++) begin
-      fill[s] <= {2{fill_early[s]}};
-    end
+    fill <= fill_early;
     evict_slot <= {4{evict_slot_early}};
-    select_first <= select_first_early;
-    select_second <= select_second_early;
-    select_first_upper <= select_first_early;
-    select_second_upper <= select_second_early;
+    base <= base_early;
+    update <= update_early;
   end
 
   // SLOTS AND WRITE-BACK
@@ -51,47 +45,48 @@ module merge (
   end
 
   // FETCH QUEUE
-  // Entry k holds the word fetched for the op in stage 5 + k. A write-back replaces the
+  // Entry k holds the word fetched for the op in stage k. A write-back replaces the
   // data of every entry with its address, because the bank read may have missed the write.
-  logic [63:0] entry [1:5];
+  logic [63:0] entry [6:10];
 
   always_ff @(posedge clk) begin
-    entry[1] <= write_data;
-    entry[2] <= queue_hit[1] ? write_data : entry[1];
-    entry[3] <= queue_hit[2] ? write_data : entry[2];
-    if (queue_hit[3]) begin
-      entry[4] <= write_data;
+    entry[6] <= write_data;
+    entry[7] <= queue_hit[6] ? write_data : entry[6];
+    entry[8] <= queue_hit[7] ? write_data : entry[7];
+    if (queue_hit[8]) begin
+      entry[9] <= write_data;
     end else if (arrival_forwarded) begin
-      entry[4] <= entry[3];
+      entry[9] <= entry[8];
     end else begin
-      entry[4] <= read_data;
+      entry[9] <= read_data;
     end
-    entry[5] <= queue_hit[4] ? write_data : entry[4];
+    entry[10] <= queue_hit[9] ? write_data : entry[9];
   end
 
   // ACCUMULATE
+  // Only bins c and c+1 change, and they lie in different halves, so each half has one
+  // adder. Its base is the slot that holds the bin, or the entering word when that slot
+  // is filled in this cycle.
+  logic [31:0] sum [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [31:0] base_word;
+      base_word = ({32{base[h][0]}} & slot[0][32 * h +: 32])
+                | ({32{base[h][1]}} & slot[1][32 * h +: 32])
+                | ({32{base[h][2]}} & entry[10][32 * h +: 32]);
+      sum[h] = base_word + lower[h] + upper[h];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int h = 0; h < 2; h++) begin
-        logic [31:0] base;
-        logic [31:0] from_lower;
-        logic [31:0] from_upper;
-        base = fill[s][h] ? entry[5][32 * h +: 32] : slot[s][32 * h +: 32];
-        from_lower = '0;
-        from_upper = '0;
-        if (select_first[s][h]) begin
-          from_lower = lower[0];
+        if (update[s][h]) begin
+          slot[s][32 * h +: 32] <= sum[h];
+        end else if (fill[s]) begin
+          slot[s][32 * h +: 32] <= entry[10][32 * h +: 32];
         end
-        if (select_second[s][h]) begin
-          from_lower = lower[1];
-        end
-        if (select_first_upper[s][h]) begin
-          from_upper = upper[0];
-        end
-        if (select_second_upper[s][h]) begin
-          from_upper = upper[1];
-        end
-        slot[s][32 * h +: 32] <= base + from_lower + from_upper;
       end
     end
   end

@@ -17,12 +17,12 @@ module merge_tracker
   output logic fetch_first,
   output logic step_error,                   // stage 5
 
-  output logic [4:1] queue_hit,              // stage 10 write-back against queue stages 6 to 9
+  output logic [9:6] queue_hit,              // stage 10 write-back against queue stages 6 to 9
   output logic arrival_forwarded,            // queue stage 8
   output logic [1:0] fill,                   // stage 9, each merge keeps its own stage-10 copy
   output logic evict_slot,
-  output logic [1:0][1:0] select_first,
-  output logic [1:0][1:0] select_second,
+  output logic [1:0][2:0] base,              // adder base of each word half: slot 0, slot 1, entering word
+  output logic [1:0][1:0] update,            // slot and half that take the sum
   output logic write_back,
   output logic [6:0] write_address
 );
@@ -56,8 +56,7 @@ module merge_tracker
   logic evict_choice;
   logic [1:0] slot_of_a;
   logic [1:0] slot_of_b;
-  logic [1:0][1:0] route_first;
-  logic [1:0][1:0] route_second;
+  logic [1:0][1:0] route;
   logic [8:0] channel_step;
   logic bad_step;
 
@@ -131,10 +130,8 @@ module merge_tracker
   // Bin c is the high half of word c>>1 when c is odd, and bin c+1 the low half of the next word.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      route_first[s][0] = is_column && in_range && slot_of_a[s] && !channel[0];
-      route_first[s][1] = is_column && in_range && slot_of_a[s] && channel[0];
-      route_second[s][0] = is_column && in_range && slot_of_b[s] && channel[0];
-      route_second[s][1] = is_column && in_range && slot_of_b[s] && !channel[0];
+      route[s][0] = is_column && in_range && (channel[0] ? slot_of_b[s] : slot_of_a[s]);
+      route[s][1] = is_column && in_range && (channel[0] ? slot_of_a[s] : slot_of_b[s]);
     end
   end
 
@@ -174,18 +171,17 @@ module merge_tracker
   end
 
   // DECISION PIPELINE, stages 5 to 10
-  logic [FIRST:LAST] stage_fill;
+  logic [FIRST:LAST - 1] stage_fill;
   logic [FIRST:LAST] stage_evict;
-  logic [6:0] stage_fill_tag [FIRST:LAST];
+  logic [6:0] stage_fill_tag [FIRST:LAST - 1];
   logic [1:0] stage_fill_slot [FIRST:LAST - 1];
   logic stage_evict_slot [FIRST:LAST - 1];
   logic [6:0] stage_evict_tag [FIRST:LAST];
-  logic [1:0][1:0] stage_route_first [FIRST:LAST - 1];
-  logic [1:0][1:0] stage_route_second [FIRST:LAST - 1];
+  logic [1:0][1:0] stage_route [FIRST:LAST - 1];
   logic stage_first;
   logic stage_step_error;
   logic [FIRST + 1:8] forwarded;
-  logic [FIRST:LAST - 1] hit;
+  logic [LAST - 1:FIRST] hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,22 +189,19 @@ module merge_tracker
       stage_evict <= '0;
       stage_step_error <= 1'b0;
       for (int k = FIRST; k < LAST; k++) begin
-        stage_route_first[k] <= '0;
-        stage_route_second[k] <= '0;
+        stage_route[k] <= '0;
       end
     end else begin
       stage_fill[FIRST] <= do_fill;
       stage_evict[FIRST] <= do_evict;
-      stage_route_first[FIRST] <= route_first;
-      stage_route_second[FIRST] <= route_second;
+      stage_route[FIRST] <= route;
       stage_step_error <= bad_step;
       for (int k = FIRST + 1; k <= LAST; k++) begin
-        stage_fill[k] <= stage_fill[k - 1];
         stage_evict[k] <= stage_evict[k - 1];
       end
       for (int k = FIRST + 1; k < LAST; k++) begin
-        stage_route_first[k] <= stage_route_first[k - 1];
-        stage_route_second[k] <= stage_route_second[k - 1];
+        stage_fill[k] <= stage_fill[k - 1];
+        stage_route[k] <= stage_route[k - 1];
       end
     end
   end
@@ -220,10 +213,10 @@ module merge_tracker
     stage_evict_tag[FIRST] <= tag[evict_choice];
     stage_first <= first;
     for (int k = FIRST + 1; k <= LAST; k++) begin
-      stage_fill_tag[k] <= stage_fill_tag[k - 1];
       stage_evict_tag[k] <= stage_evict_tag[k - 1];
     end
     for (int k = FIRST + 1; k < LAST; k++) begin
+      stage_fill_tag[k] <= stage_fill_tag[k - 1];
       stage_fill_slot[k] <= stage_fill_slot[k - 1];
       stage_evict_slot[k] <= stage_evict_slot[k - 1];
     end
@@ -251,16 +244,22 @@ module merge_tracker
     end
   end
 
-  always_comb begin
-    for (int k = 1; k <= 4; k++) begin
-      queue_hit[k] = hit[FIRST + k];
-    end
-  end
-
+  assign queue_hit = hit[9:6];
   assign arrival_forwarded = forwarded[8];
   assign fill = stage_fill[LAST - 1] ? stage_fill_slot[LAST - 1] : 2'b00;
   assign evict_slot = stage_evict_slot[LAST - 1];
-  assign select_first = stage_route_first[LAST - 1];
-  assign select_second = stage_route_second[LAST - 1];
+
+  // ADDER BASES
+  // A bin in the slot that is filled in this cycle adds to the entering word.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      base[h][2] = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        update[s][h] = stage_route[LAST - 1][s][h];
+        base[h][s] = update[s][h] && !fill[s];
+        base[h][2] = base[h][2] || (update[s][h] && fill[s]);
+      end
+    end
+  end
 
 endmodule

@@ -17,38 +17,44 @@ module skid_buffer #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             accept;
-  logic             waiting;      // a beat is offered to the output register
-  logic             output_free;
-  logic             hold;         // the offered beat stays in the skid register
+  logic             stall;          // the output word stays
+  logic             skid_free;      // copy of s_ready for the skid register
+  logic             output_empty;   // inverse copy of m_valid for the output register
+  logic             load_output;
 
-  // s_ready is 1 only while the skid register is empty
   assign accept = s_valid & s_ready;
-  assign waiting = skid_valid | accept;
-  assign output_free = m_ready | ~m_valid;
-  assign hold = waiting & ~output_free;
+  assign stall = m_valid & !m_ready;
 
-  // CONTROL
+  // FLAGS
+  // s_ready and skid_free are high exactly while the skid register is empty, outside reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_ready <= 1'b0;
+      skid_free <= 1'b0;
       m_valid <= 1'b0;
+      output_empty <= 1'b1;
       skid_valid <= 1'b0;
     end else begin
-      s_ready <= ~hold;
-      skid_valid <= hold;
-      if (output_free) begin
-        m_valid <= waiting;
-      end
+      s_ready <= !(stall & (skid_valid | accept));
+      skid_free <= !(stall & (skid_valid | accept));
+      m_valid <= stall | skid_valid | accept;
+      output_empty <= !(stall | skid_valid | accept);
+      skid_valid <= stall & (skid_valid | accept);
     end
   end
 
   // DATA
+  // The ports reach the data registers as late as possible: s_valid not at all, since a word
+  // loaded without a beat is never marked valid, and m_ready through one gate. The copies
+  // skid_free and output_empty keep the wide enables off the flags and the port outputs.
+  assign load_output = m_ready | output_empty;
+
   always_ff @(posedge clk) begin
-    if (waiting & output_free) begin
-      m_data <= skid_valid ? skid_data : s_data;
-    end
-    if (accept & ~output_free) begin
+    if (skid_free) begin
       skid_data <= s_data;
+    end
+    if (load_output) begin
+      m_data <= skid_valid ? skid_data : s_data;
     end
   end
 

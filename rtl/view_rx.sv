@@ -4,6 +4,12 @@ module view_rx (
   input  logic rst_n,
   input  logic scan_en,
 
+  // s_view port, ahead of the skid buffer
+  input  logic port_valid,
+  input  logic port_last,
+  output logic port_ready,
+  input  logic slice_ready,
+
   // beats from the skid buffer
   input  logic s_valid,
   output logic s_ready,
@@ -12,6 +18,7 @@ module view_rx (
 
   // sequencer
   input  logic shadow_busy,
+  input  logic table_swap,
   input  logic [1:0] half_free,
   output logic frame_start,
   output logic frame_forward,
@@ -66,6 +73,39 @@ module view_rx (
   logic [6:0]   tail_address [2];
   logic [1:0]   tail_write;
   logic         grant;
+
+  // header admission
+  logic         port_accept;
+  logic         port_boundary;  // the next beat at the port is a control beat
+  logic         table_claimed;
+  logic         boundary_next;
+  logic         claimed_next;
+  logic         slice_full_next;
+
+  // HEADER ADMISSION
+  // The skid buffer would take up to two beats that view_rx does not want yet, so the control
+  // beat is held at the port instead. A header taken there claims the shadow table until its
+  // set issues its first op (table_swap).
+  assign port_accept = port_valid & port_ready;
+  assign boundary_next = port_accept ? port_last : port_boundary;
+  assign claimed_next = (port_accept & port_boundary) | (table_claimed & !table_swap);
+
+  // port_ready repeats the slice's s_ready rule (low while the skid register holds a word)
+  // and adds the hold, so that s_view_tready comes from one flop. The slice sees s_valid only
+  // with port_ready, so a change to the slice's rule must be made here too.
+  assign slice_full_next = s_valid & !s_ready & (!slice_ready | port_accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_boundary <= 1'b1;
+      table_claimed <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_boundary <= boundary_next;
+      table_claimed <= claimed_next;
+      port_ready <= !slice_full_next & !(boundary_next & claimed_next);
+    end
+  end
 
   // INPUT HANDSHAKE
   always_comb begin
