@@ -41,7 +41,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -128,3 +128,23 @@ corridors:
 	$(MAKE) groute BUILD=$(BUILD)/profile CORRIDORS=/dev/null
 	tclsh flow/choose_corridors.tcl $(BUILD)/profile/layout/vertical_demand.txt flow/corridors.tcl
 	cat flow/corridors.tcl
+
+# PICTURE
+PICTURE_DEF ?= $(LAYOUT_DIR)/placed.def
+picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=$(LAYOUT_DIR)/layout.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || \
+	  (tail -20 $(LAYOUT_DIR)/picture.log; false)
+	cp $(LAYOUT_DIR)/layout.png doc/layout.png
+
+# VERIFICATION
+# The vectors are generated files: a rebuild must give the committed ones.
+vectors-check:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+bench-signoff:
+	signoff run signoff/coffeeberry.toml --only lock,design,bench,mutants -j 4
+
+# CONTINUOUS INTEGRATION
+ci: vectors-check bench-signoff groute check-floorplan check-floorplan-bad early

@@ -29,7 +29,7 @@
   "model": "model/coffeeberry_model.py",
   "macros": ["fakeregfile_128x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/coffeeberry_func.sdc", "flow/coffeeberry_shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["flow/coffeeberry_func.sdc"]},
   "goal": {"figure": "bench_viewset_cycles", "claimed": 1040},
   "lineage": {"kind": "own", "documents": []}
 }
