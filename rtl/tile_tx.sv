@@ -30,7 +30,8 @@ module tile_tx (
 
   logic [2:0] return_valid;
   logic [2:0] return_last;
-  logic [2:0] return_pair;
+  logic [1:0] return_pair;
+  logic [3:0] return_pair_copy;  // one per 64-bit quarter of the returned word
   logic [255:0] push_word;
 
   // READS
@@ -83,10 +84,18 @@ module tile_tx (
 
   always_ff @(posedge clk) begin
     return_last <= {return_last[1:0], tile_address == 8'd255};
-    return_pair <= {return_pair[1:0], read_pair};
+    return_pair <= {return_pair[0], read_pair};
+    return_pair_copy <= {4{return_pair[1]}};
   end
 
-  assign push_word = return_pair[2] ? {tile_rdata[3], tile_rdata[2]} : {tile_rdata[1], tile_rdata[0]};
+  // The pair select drives 256 data bits across the macro row, so each quarter has its own copy.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_return_select
+    logic [255:0] pair_b;
+    logic [255:0] pair_a;
+    assign pair_b = {tile_rdata[3], tile_rdata[2]};
+    assign pair_a = {tile_rdata[1], tile_rdata[0]};
+    assign push_word[64 * quarter +: 64] = return_pair_copy[quarter] ? pair_b[64 * quarter +: 64] : pair_a[64 * quarter +: 64];
+  end
 
   read_fifo u_queue (
     .clk       (clk),
