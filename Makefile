@@ -41,7 +41,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci
+.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -146,5 +146,19 @@ vectors-check:
 bench-signoff:
 	signoff run signoff/coffeeberry.toml --only lock,design,bench,mutants -j 4
 
+# Negative slack of the flow fails unless signoff/pending lists it under flow_setup_slack.
+PENDING ?= signoff/pending
+flow-slack: $(LAYOUT_DIR)/9_groute.odb
+	@slack=$$(grep -h "^worst slack max" $(LAYOUT_DIR)/9_groute.log | awk '{print $$NF}'); \
+	  test -n "$$slack" || { echo "no slack in $(LAYOUT_DIR)/9_groute.log"; exit 1; }; \
+	  echo "global-route worst setup slack $$slack ps"; \
+	  if awk "BEGIN { exit !($$slack < 0) }"; then \
+	    grep -q "^flow_setup_slack " $(PENDING) || { echo "negative slack not listed in $(PENDING)"; exit 1; }; \
+	  fi
+
+# The same check with an empty list must fail while the slack is negative.
+flow-slack-bad: $(LAYOUT_DIR)/9_groute.odb
+	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
+
 # CONTINUOUS INTEGRATION
-ci: vectors-check bench-signoff groute check-floorplan check-floorplan-bad early
+ci: vectors-check bench-signoff groute flow-slack check-floorplan check-floorplan-bad early

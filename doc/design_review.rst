@@ -1,7 +1,7 @@
 Coffeeberry projector slice: design review
 ==========================================
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Rows S1 to S4 come from a second review of the plan, and rows D1 and D2 record changes that the specification made to the plan's stall rules.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Rows S1 to S4 come from a second review of the plan, and rows D1 and D2 record changes that the specification made to the plan's stall rules. Every bench run named below passes at commit 4c1b5d1. The four-state reset simulation and the checks after routing (R6, R10) have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - In raster order a word written back at the end of a row is needed again at the start of the next, and a read issued before the write-back returns a stale copy.
      - Serpentine order, and every write-back overwrites matching entries of the fetch queue, including a fetch issued in the same cycle.
-     - bench run ``merge_return``
+     - bench run ``merge_window``
    * - R3
      - medium
      - Raster order needs two new words per bank at each row wrap (64 stall cycles per view set) and a forward switch of 13 cycles or more.
@@ -31,12 +31,12 @@ The plan was reviewed against the requirements before design work, by working co
      - medium
      - dv = 2 with v0 = 3.95 and 4.05 in one tile needs 17 rows, one more than the window.
      - The rows condition over the tile is stated and checked by the host. A lane-column outside the window adds nothing and is counted in ERR_WINDOW.
-     - bench run ``window``
+     - bench run ``window_edges``
    * - R5
      - high
      - rst_n alone after one AHB write repeats the command, and after two writes CTRL reads back a value that the core does not use.
      - Each side publishes a synchronised alive flag. While the other side is down the handshake is held, and the first transfer afterwards carries the whole image. The held image changes only after its acknowledge.
-     - bench runs ``reset_core``, ``reset_sweep``
+     - bench runs ``core_reset``, ``reset_sweep``
    * - R6
      - medium
      - With rst_n low the gate enables fall, the stream units see no edge, and tready and tvalid stay unknown after release.
@@ -71,22 +71,22 @@ The plan was reviewed against the requirements before design work, by working co
      - high
      - Forward projection at a serpentine turn at 0.75 channel per column: word 13 is fetched while it is still being summed, then the older copy overwrites the bank and the second column's contribution is lost.
      - The write-back of a word, after its last add, overwrites every queued fetch of that word, so the copy that re-enters is final.
-     - bench run ``merge_return``
+     - bench run ``merge_window``
    * - S2
      - high
      - Forward projection after backprojection or after a reset starts on banks that hold samples or stale sums.
      - Each half carries a clean state. A forward view set waits until its half is clean, and a half that is not is cleared first (64 cycles).
-     - bench run ``mode_switch``
+     - bench run ``zero_bins``
    * - S3
      - medium
      - A reset of one domain, asserted asynchronously into synchronous logic of the running domain, violates setup at the handshake flops.
      - Neither reset acts as a reset in the other domain. Only the synchronised alive flags carry it, and the handshake waits for both.
-     - bench runs ``reset_core``, ``reset_fabric``, ``reset_sweep``
+     - bench runs ``core_reset``, ``fabric_reset``, ``reset_sweep``
    * - S4
      - medium
      - A two-word prefetch buffer holds too few words at a position switch at one channel per column, so the new position's first fetch waits and the switch takes 9 to 13 cycles.
      - The fetch queue holds every word that can enter during the fetch-to-add latency, and the fetch is issued from the geometry output.
-     - bench runs ``workload``, ``merge_return``
+     - bench runs ``workload``, ``merge_window``
    * - D1
      - low
      - The plan stalls the sequencer for a column that needs two new words from one bank. A stall would have to stop about ten pipeline stages within one cycle at 1.5 GHz.

@@ -225,7 +225,7 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb
      - PERF_SWITCH
      - RO
      - 0
-     - largest position-switch latency in cycles since the last clear
+     - largest position-switch latency in cycles since the last clear, 8 bits, saturating
    * - 0x020
      - PERF_VIEWSET
      - RO
@@ -259,7 +259,7 @@ Conflicts and order
    * - Forward result frame not yet taken on m_view when the next forward view set finishes
      - The next set's bins stay in its half; the set after it waits until a half is free.
    * - Tile command for a pair that a view set uses
-     - The command beat is taken. Its operation waits until no view set in flight uses the pair (forward projection uses the work pair, backprojection both pairs). From the cycle the command beat is taken, no new view set that uses the pair starts until the operation ends.
+     - The command beat is taken. Its operation waits until no view set in flight uses the pair (forward projection uses the work pair, backprojection both pairs). From the second cycle after the command beat is taken, no new view set that uses the pair starts until the operation ends.
    * - Tile load into the pair that forward projection does not use
      - Proceeds at full rate beside the running view sets.
    * - Tile command and view set ready to start in the same cycle on one pair
@@ -283,7 +283,7 @@ Each reset may be asserted alone or with the other, in any cycle. Minimum length
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The core stops at once. The stream ports take and give nothing (``s_view_tready``, ``s_tile_tready``, ``m_view_tvalid`` and ``m_tile_tvalid`` low) until the core is out of reset. A frame in progress is lost on every port, and an output frame ends without ``tlast``. Bank halves and tile buffers hold unknown data afterwards, so a forward view set clears its half first. Counters return to zero. The AHB slave keeps working, writes complete with OKAY, STATUS.core_ready reads 0, and the core takes the whole register image once after release.
+     - The core stops from the next ``clk`` edge. The stream ports take and give nothing (``s_view_tready``, ``s_tile_tready``, ``m_view_tvalid`` and ``m_tile_tvalid`` low) until the core is out of reset. A frame in progress is lost on every port, and an output frame ends without ``tlast``. Bank halves and tile buffers hold unknown data afterwards, so a forward view set clears its half first. Counters return to zero. The AHB slave keeps working, writes complete with OKAY, STATUS.core_ready reads 0, and the core takes the whole register image once after release.
    * - ``hresetn`` alone
      - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken.
    * - both

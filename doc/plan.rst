@@ -42,7 +42,7 @@ For column (x, y) with x, y in 0 to 15, each function is evaluated exactly in 32
 
 which is the function in units of 2^-24. The channel is ``u = S_u``. Plane ``l`` has row ``v_l = S_v0 + l * S_dv``. A coordinate ``S`` is rounded to the weight grid as ``R = S + 2^15``, with integer part ``R >>> 24`` (arithmetic shift) and weight ``R[23:16]``. So ``c`` and ``fu`` come from ``u``, and ``r_l`` and ``fv_l`` from ``v_l``. The corner weight is ``w11 = (fu * fv + 128) >> 8``.
 
-The host fits the coefficients per view, position and tile as a second-order expansion about the tile centre. We keep the error of that fit below 1/1024 of a channel and a row over the tile. The quantisation of the coefficients adds at most 2^-17 + 15 * 2^-21 * 2 + 225 * 2^-23 * 3, about 1.0e-4, so the evaluated coordinate stays within 1/512 of the exact projection. The 8-bit weight then rounds it to the nearest 1/256, as both directions do alike.
+The host fits the coefficients per view, position and tile as a second-order expansion about the tile centre. We keep the error of that fit below 1/1024 of a channel and a row over the tile. The quantisation of the coefficients adds at most 2^-17 + 15 * 2^-21 * 2 + 225 * 2^-23 * 3, about 1.0e-4, to one function. The row of plane ``l`` takes the ``dv`` error ``l`` times, so the top plane of an eight-lane slab can reach about 8e-4, still within 1/512 of the exact projection. The host geometry of the testbench (a cylindrical detector with four focal spots half a channel and half a row apart) gives a largest fit error of 2.1e-4 and a largest evaluated error of 5.8e-4 over 64 tiles across the field of view. The 8-bit weight then rounds it to the nearest 1/256, as both directions do alike.
 
 A lane-column is inside the window when ``0 <= c <= 30`` and ``0 <= r_l <= 14``. Outside it, backprojection adds zero to the voxel and forward projection drops the contributions, and ERR_WINDOW counts the lane-column. The host keeps every lane inside with the rows condition of the architecture: over the tile's columns at one position, ``floor(max(v0 + (LANES - 1) dv)) + 1 - floor(min v0) <= 15``, with the window's corner row at ``floor(min v0)``.
 
@@ -101,25 +101,54 @@ Pipeline and throughput
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 60 20 20
 
-   * - event
-     - cycle (column issued in cycle 0)
-   * - geometry outputs (c, fu, r_l, fv_l, w11)
-     - filled in after the RTL
+   * - event (op issued in cycle 0)
+     - backprojection
+     - forward
+   * - channel ``c`` and ``fu`` registered
+     - 4
+     - 4
+   * - lane rows ``r_l``, ``fv_l``, ``w11`` and window flags registered
+     - 5
+     - 5
+   * - row-bank read request (gather or fetch)
+     - 4
+     - 5
    * - row-bank read address at the bank pins
-     - filled in after the RTL
-   * - forward add into the window
-     - filled in after the RTL
-   * - backprojection tile write
-     - filled in after the RTL
+     - 5
+     - 6
+   * - row-bank read data registered
+     - 7
+     - 8
+   * - voxel tile read request
+     -
+     - 1
+   * - add into the window, write-back request
+     -
+     - 10
+   * - old-sum tile read request
+     - 9
+     -
+   * - new-sum tile write request
+     - 13
+     -
+   * - ``set_done`` after the set's last op
+     - 14
+     - 11
 
-A view set issues ``4 x 256`` columns. The steady-state interval between view-set starts is ``4 x (256 + B) + F`` cycles, with ``B`` idle or preload cycles before each position and ``F`` flush cycles. The targets are at most 1,100 cycles for the view-set interval and at most 8 cycles for the switch latency, measured as in the next section.
+A view set issues ``4 x 256`` columns. The steady-state interval between view-set starts is ``4 x (256 + B) + F`` cycles, with ``B`` idle or preload cycles before each position and ``F`` flush cycles.
+
+- Backprojection leaves ``B = 4`` idle cycles, the distance from a column's old-sum read (cycle 9) to its new-sum write (cycle 13), so the interval is 1,040 cycles.
+- Forward projection issues one preload op (``B = 1``) and two flush ops (``F = 2``), so the interval is 1,030 cycles with one pass. With ``k`` passes it is ``4 x (1 + 256 k) + 2``, which the host accepts for row steps below 0.5.
+- The switch latency is the read address at the pins less the issue cycle: 5 cycles in backprojection and 6 in forward projection, so PERF_SWITCH reads 6 after a workload in both directions.
+
+The targets are at most 1,100 cycles for the view-set interval and at most 8 cycles for the switch latency.
 
 Performance counters
 --------------------
 
-PERF_SWITCH is the largest number of cycles from the issue of a position's first column (the cycle in which it enters the geometry unit) to the cycle in which its first row-bank read address is at the bank pins: the gather read in backprojection, the first fetch in forward projection. PERF_VIEWSET is the number of cycles between the first column issues of the last two view sets.
+PERF_SWITCH (8 bits, saturating) is the largest number of cycles from the issue of a position's first column (the cycle in which it enters the geometry unit) to the cycle in which its first row-bank read address is at the bank pins: the gather read in backprojection, the first fetch in forward projection. PERF_VIEWSET is the number of cycles between the first column issues of the last two view sets. Its timer runs on through a clear, so the first start after a clear records the interval from the previous start.
 
 Clocks and resets
 -----------------
@@ -136,17 +165,54 @@ Clocks and resets
 Scan
 ----
 
-Sixteen chains, each within one clock domain, are stitched by location after global placement. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0.
+Sixteen chains, each within one clock domain, are stitched by location after global placement. Chains 0 to 14 hold the clk flops (1,838 or 1,839 each) and chain 15 the 301 hclk flops. No chain ends on the first stage of a synchroniser, and the reset synchronisers stay out of the chains. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0. The scan ports are given 333 ps each way (1 ns for chain 15) in ``func`` and 3 ns in ``shift``.
 
 Size
 ----
 
-Filled in after the first synthesis: cells by unit with ``LANES`` = 8, and the ``LANES`` chosen to come nearest 78,000 cells.
+Trial synthesis of the first complete RTL at the slow corner gave 151,221 cells with ``LANES`` = 8, 117,781 with 4 and 101,178 with 2, so each lane costs about 8,300 cells and about 85,000 cells do not depend on ``LANES``. We set ``LANES`` = 4, the value in 4 to 8 nearest 78,000 cells. The design is far off the planned size: the 16 merge accumulators alone take 39,000 cells (two 64-bit slots, a five-entry fetch queue and two adders for each bank), and geometry 13,000.
+
+.. list-table:: Cells by unit, ``LANES`` = 4 (``make synth``, commit of this note)
+   :header-rows: 1
+   :widths: 60 20
+
+   * - unit
+     - cells
+   * - merge accumulators (16)
+     - 39,230
+   * - lanes with their multipliers (4)
+     - 20,515
+   * - geometry
+     - 13,323
+   * - row-bank wrappers (16)
+     - 7,410
+   * - top-level muxes and glue
+     - 5,658
+   * - datapath pipeline and crossbar
+     - 7,359
+   * - stream slices (4)
+     - 7,731
+   * - tile-buffer wrappers (4)
+     - 3,188
+   * - stream units, sequencer, counters
+     - 5,320
+   * - AHB-Lite slave and register crossing
+     - 1,588
+   * - total
+     - 111,751
+
+The total is 27,700 registers, 24.7% LVT and 75.3% RVT cells, and no SLVT. It lies above the single-level sign-off capacity of about 110,000 cells, so the whole sign-off run may need ``LANES`` = 3. That is decided at RTL freeze.
 
 Floorplan
 ---------
 
-Filled in after the first synthesis: the outline from 52% utilisation of the base netlist at 1.3:1, macro and pin placement, the power grid and the M7 corridors.
+The outline follows from the base netlist: standard cells counted as the scan flops that replace them (18,820 um2) plus the 20 macros (10,112 um2), at 52% utilisation and 1.3:1. The core is 268.92 x 206.82 um inside a 2.16 um margin, rounded to the site and to pairs of rows. It is computed by the floorplan stage until RTL freeze, and written to ``flow/outline.tcl`` then.
+
+- The 16 row banks (8.36 x 33.6 um) stand in one row of R0 macros across the north, each with a 4.5 um channel on its west side for its M4 pins, under a 12 um strip for the view stream registers. The row spans about 210 um, so it fits the core width.
+- The four tile buffers (16.72 x 84 um) stand in one row at the south-east corner, each with a 5 um pin channel, beside the tile pins on the east edge.
+- View pins are on the north edge in bit order above the banks that use them, tile pins on the east edge above the tile buffers, and AHB-Lite, clocks, resets and scan on the south edge.
+- The grid has M1/M2 rails, M5 straps (0.12 um at 5.4 um pitch) and M6 straps (0.288 um at 5.4 um), M7 straps outside the corridors, and an M8/M9 mesh (1.6 um at 21.6 um) whose M9 straps are the supply pins. Each macro has M5 straps at 2.16 um pitch over its M4 supply pins.
+- Four M7 routing blockages run the full height and add up to one third of the core width. They are placed where a global route without them shows the least vertical demand (``make corridors``). No supply shape or via lies in them, so the supply crosses them on M6.
 
 Final revision
 --------------

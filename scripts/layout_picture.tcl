@@ -5,4 +5,13 @@ foreach lef [concat $env(SC_LEFS) $env(MACRO_LEFS)] {
 }
 read_def $env(DEF)
 
-save_image -width 900 $env(PICTURE)
+# The supply mesh hides the cells at this size, so it is left out of the picture only.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
+
+save_image -width 600 $env(PICTURE)

@@ -4,22 +4,22 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 ![placed layout](doc/layout.png)
 
-The picture is the placed block (`make picture`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins, and the power mesh with the four free M7 corridors.
+The picture is the placed block (`make picture`, commit 4c1b5d1): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells and the supply mesh are not drawn.
 
 **Status: not signed off.** The design is placed at full size on its floorplan. Clock tree, routing, GDS and the whole sign-off run are open (see Open items).
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise.
+Figures come from commit 4c1b5d1 (RTL, testbench and flow at that commit).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| view-set interval | <= 1,100 cycles | RESULT_VIEWSET | bench `workload` |
-| position-switch latency | <= 8 cycles | RESULT_SWITCH | bench `workload` (PERF_SWITCH) |
-| core clock, setup at SS after placement | 666 ps, WNS within -33 ps | RESULT_WNS | `make place` |
-| size | about 78,000 cells (base) | RESULT_CELLS | `make synth` |
+| view-set interval | <= 1,100 cycles | 1,040 (backprojection), 1,030 (forward) | bench `workload` |
+| position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | bench `workload` (PERF_SWITCH) |
+| core clock, setup at SS after placement | 666 ps, WNS within -33 ps | WNS -3.8 ps, TNS -13 ps (global route: -5.7 ps) | `make place` |
+| size | about 78,000 cells (base) | 111,771: off the estimate (see below) | `make synth` |
 | LANES | 4 to 8, planned 8 | 4 | `make synth` |
-| starting utilisation | 52% at 1.3:1 | RESULT_UTIL | `make floorplan` |
+| starting utilisation | 52% at 1.3:1 | 52.0%, core 268.92 x 206.82 um | `make floorplan` |
 | SLVT share | <= 25% | 0% | `make synth` |
 | M7 corridors | one third of the core width | 0.333 | `make check-floorplan` |
 | scan | 16 chains, one clock domain each | 15 clk chains of 1,838 to 1,839 flops, 1 hclk chain | `make check-floorplan` |
@@ -56,4 +56,17 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 ## Closed and open
 
-OPEN_ITEMS
+Closed:
+
+- Specification (`doc/plan.rst`, `doc/interface.rst`) and design review (`doc/design_review.rst`).
+- Bit-exact reference model and the testbench: all twelve runs pass through `signoff run --only lock,design,bench`, with `FIGURE viewset_cycles 1040` and `FIGURE switch_cycles 6`.
+- Full-size placement on the designed floorplan, placed WNS at SS within 5% of the period, with scan chains stitched and the floorplan check passing (it fails on the damaged case in `tests/cases/floorplan_bad/`).
+- `signoff run --early` on the placed DEF: lock, placement (taps), sdc, constrained and exceptions pass.
+
+Open (`signoff/pending` lists those that sign-off judges):
+
+- Size: 111,771 cells against the planned 78,000, with `LANES` = 4. The 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The block is above the single-level sign-off capacity of about 110,000 cells, so `LANES` may have to drop to 3 at RTL freeze.
+- Mutants: 24 of 30 caught over all modules (85% needed); 17 of 20 in control logic.
+- Clock tree, hold at FF, detailed routing, GDS, equivalence, coverage, gate-level simulation and the whole sign-off run have not been run. The RTL is not frozen, and the outline is still computed by the floorplan stage.
+- Own scripts still to write: scan shift simulation through every chain, the four-state reset simulation, skew and insertion delay, and the corridor check on routed wires.
+- Forward projection with more than one pass per column (row steps below 0.5) takes `4 x (1 + 256 k) + 2` cycles a view set, beyond 1,100, as the specification states.
