@@ -161,4 +161,4 @@ flow-slack-bad: $(LAYOUT_DIR)/9_groute.odb
 	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
 
 # CONTINUOUS INTEGRATION
-ci: vectors-check bench-signoff groute flow-slack check-floorplan check-floorplan-bad early
+ci: vectors-check reset-check reset-check-bad bench-signoff groute flow-slack check-floorplan check-floorplan-bad early
