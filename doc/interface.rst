@@ -237,7 +237,7 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb
      - 0
      - aperture weights of the final revision; read as zero and ignore writes in the base revision
 
-Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later: at most 6 ``hclk`` cycles after the data phase with the functional clocks. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value.
+Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later: at most 6 ``hclk`` cycles after the data phase with the functional clocks. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value. Outside the data phase of a read, ``ahb_hrdata`` holds the data of the last read, or zero after ``hresetn``.
 
 Conflicts and order
 -------------------

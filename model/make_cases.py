@@ -9,8 +9,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coffeeberry_model import (BACKPROJECTION, COLUMNS, FORWARD, HEADER_BEATS, ID_BASE, MASK256, OP_LOAD, OP_UNLOAD,
-                               POSITIONS, RESULT_BEATS, Header, Slice, column_word, encode_result, encode_samples, forward,
-                               read_lanes, self_check, tile_command)
+                               POSITIONS, RESULT_BEATS, Coefficients, Header, Slice, column_word, encode_result,
+                               encode_samples, forward, read_lanes, self_check, split_coordinate, tile_command)
 from geometry import Scanner, Tile, linear_sets, view_geometry
 
 # BENCH OPERATIONS
@@ -95,8 +95,9 @@ TILE_BUSY = 16
 DATA_DEPTH = 32768
 SCRIPT_DEPTH = 8192
 
-# Set once the plan's pipeline table states the switch latency; 0 checks only the limit.
-SWITCH_LATENCY = 0
+# Position-switch latency from the plan's pipeline table
+SWITCH_LATENCY = 6
+BACK_SWITCH_LATENCY = 5
 
 COUNTERS = (("viewsets", VIEWSETS), ("err_window", ERR_WINDOW), ("err_frame", ERR_FRAME), ("err_step", ERR_STEP))
 
@@ -430,6 +431,8 @@ def run_workload(lanes):
         run.backprojection(realistic_header(BACKPROJECTION, view, lanes), realistic_samples(run.rng, view))
     run.sync()
     run.emit(OP_MEASURE, 3, 2, 1, 0)
+    run.settle()
+    run.read(PERF_SWITCH, BACK_SWITCH_LATENCY)
 
     run.phase(3)
     run.unload(0)
@@ -496,6 +499,23 @@ def run_backpressure(lanes):
     run.unload(1)
     for view in range(2):
         run.forward(realistic_header(FORWARD, 40 + view, lanes, work_pair=0))
+    run.drain(40000)
+    run.check_counters()
+
+    # samples held at their first beat until the bins of that half have gone out
+    run.phase(5)
+    run.set(KEY_MVIEW_MODE, 2)
+    run.set(KEY_VIEW_GAP, 0)
+    run.forward(realistic_header(FORWARD, 50, lanes, work_pair=0))
+    run.forward(realistic_header(FORWARD, 51, lanes, work_pair=0))
+    # The input slice keeps sample beat 8 through the stall, so this set reads channels 0 to 2 of rows 8 to 15.
+    corner = [(0.3 + 0.2 * p, 0.12, 0.1, 8.3 + 0.5 * p, 0.83) for p in range(POSITIONS)]
+    run.backprojection(linear_header(BACKPROJECTION, corner), random_samples(run.rng))
+    run.wait(3000)
+    run.set(KEY_MVIEW_MODE, 1)
+    run.set(KEY_MVIEW_LOW, 60)
+    run.set(KEY_MVIEW_BURST, 8)
+    run.unload(0)
     run.drain(40000)
     run.check_counters()
     run.finish()
@@ -706,6 +726,15 @@ def step_header(rng, dv, passes_log2=0, work_pair=0):
     return linear_header(FORWARD, positions, work_pair, passes_log2)
 
 
+def climb_header(dv, passes_log2, work_pair=0):
+    positions = []
+    for p in range(POSITIONS):
+        u0 = 3.0 + 0.5 * p
+        v0 = 0.1 + 0.1 * (p & 1)
+        positions.append((u0, 0.62, 0.55, v0, dv, 0.5, 0.36 - 0.02 * p))
+    return linear_header(FORWARD, positions, work_pair, passes_log2)
+
+
 def run_forward_steps(lanes):
     run = Run("forward_steps", lanes, 606)
     run.start()
@@ -726,6 +755,13 @@ def run_forward_steps(lanes):
     run.forward(step_header(run.rng, 0.15, passes_log2=2, work_pair=0))
     run.forward(step_header(run.rng, 0.1, passes_log2=3, work_pair=1))
     run.forward(step_header(run.rng, 0.3, passes_log2=1, work_pair=0))
+    run.drain(40000)
+    run.check_counters()
+
+    # lane 0 left out of a pass on every row from 0 to 13
+    run.phase(4)
+    run.forward(climb_header(0.3, passes_log2=1, work_pair=1))
+    run.forward(climb_header(0.3, passes_log2=2, work_pair=0))
     run.drain(40000)
     run.check_counters()
     run.finish()
@@ -793,6 +829,24 @@ def turn_header(base, per_column, lanes, rng, work_pair=0):
     return linear_header(FORWARD, positions, work_pair)
 
 
+def reversal_sets(rng):
+    """One position whose channels go c, c + 2, c (c odd) at some serpentine turn, so that
+    the word written back by one column is fetched again by the next."""
+    order = [(x if y % 2 == 0 else 15 - x, y) for y in range(16) for x in range(16)]
+    while True:
+        slope = rng.uniform(0.95, 1.1) * rng.choice((1, -1))
+        channel = Coefficients.from_real(rng.uniform(13.0, 18.0), slope, -slope * rng.uniform(0.9, 1.1),
+                                         rng.uniform(-0.0078, 0.0078), rng.uniform(-0.0078, 0.0078),
+                                         rng.uniform(-0.0078, 0.0078))
+        channels = [split_coordinate(channel.evaluate(x, y))[0] for x, y in order]
+        if min(channels) < 0 or max(channels) > 30:
+            continue
+        if any(abs(b - a) > 2 for a, b in zip(channels, channels[1:])):
+            continue
+        if any(a == c and a % 2 == 1 and abs(b - a) == 2 for a, b, c in zip(channels, channels[1:], channels[2:])):
+            return (channel, Coefficients.from_real(0.4, 0.004), Coefficients.from_real(0.83))
+
+
 def run_merge_window(lanes):
     run = Run("merge_window", lanes, 808)
     run.start()
@@ -826,6 +880,13 @@ def run_merge_window(lanes):
     header.direction = BACKPROJECTION
     run.backprojection(header, samples)
     run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+
+    # a word that leaves the window comes back with the next column
+    run.phase(6)
+    for _ in range(2):
+        run.forward(Header(FORWARD, 0, 0, [reversal_sets(run.rng) for _ in range(POSITIONS)]))
     run.drain(30000)
     run.check_counters()
     run.finish()
