@@ -23,7 +23,8 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $env(SYNTH_EFFORT) -stages $out/stages
 
 # REPORTS
 report_results > $out/synth_results.txt

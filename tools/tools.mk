@@ -26,3 +26,55 @@ reset-check-bad:
 	mkdir -p $(BUILD)
 	! $(reset_check_sim) +no_reset > $(BUILD)/reset_check_bad.log 2>&1
 	grep "RESET CHECK FAIL" $(BUILD)/reset_check_bad.log
+
+# EQUIVALENCE
+# eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in
+# the real build folder and reads the netlist and the reference one folder below.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+EQUIV_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DAMAGED_REGISTER ?= u_view_out.m_valid
+
+$(EQUIV_DIR)/ref.v: $(EQUIV_SOURCES) design.json
+	mkdir -p $(@D)
+	gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(LIB_FILES) $(MACRO_LIB_FILES)) \
+	  $(addprefix --blackbox ,$(MACROS)) --threads $(THREADS) -o $@ --findings $(EQUIV_DIR)/ref_findings.txt \
+	  $(EQUIV_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || (cat $(EQUIV_DIR)/ref.log; false)
+	grep -v -E "^(wire|memory|module|file) " $(EQUIV_DIR)/ref_findings.txt || true
+
+# equiv_job CANDIDATE,NAME: the job for a netlist below the build folder.
+define equiv_job
+	CANDIDATE=$(1) NAME=$(2) LIBERTY="$$(printf "'%s', " $(LIB_FILES) $(MACRO_LIB_FILES) | sed 's/, $$//')" \
+	  envsubst '$$CANDIDATE $$NAME $$DESIGN_TOP $$THREADS $$LIBERTY' < tools/equiv.yaml > $(EQUIV_DIR)/$(2).yaml
+endef
+
+# equiv_check NAME: runs the job and leaves its exit code in status.
+equiv_check = (cd $$(realpath $(BUILD)) && eqcheck --config equiv/$(1).yaml > equiv/$(1).out 2>&1); \
+  status=$$?; grep -h "Verdict" $(EQUIV_DIR)/$(1).out;
+
+.PHONY: equiv equiv-bad
+equiv: $(EQUIV_NETLIST) $(EQUIV_DIR)/ref.v
+	$(call equiv_job,synth/$(DESIGN_TOP).v,equiv)
+	$(call equiv_check,equiv) exit $$status
+
+# One register input of the netlist is inverted, and the check must find it (exit 1).
+equiv-bad: $(EQUIV_NETLIST) $(EQUIV_DIR)/ref.v
+	python3 tools/damage_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/damaged.v $(DAMAGED_REGISTER)
+	$(call equiv_job,equiv/damaged.v,equiv_bad)
+	$(call equiv_check,equiv_bad) test $$status -eq 1
+
+# SCAN SHIFT SIMULATION
+# Every chain of the placed netlist must return its pattern after its own length.
+scan_check_sim = poppy sim $(SCAN_DIR)/cells_rvt.v $(SCAN_DIR)/cells_lvt.v tb/macros/fakeregfile_128x64.v \
+  tb/macros/fakeram_256x128.v $(SCAN_DIR)/placed.v tb/scan_shift_tb.sv --top scan_shift_tb -nospecify \
+  $$(awk '{printf "+length%d=%d ", $$1, $$3}' $(LAYOUT_DIR)/scan_chains.txt)
+
+.PHONY: scan-check scan-check-bad
+scan-check: $(SCAN_DIR)/placed.v
+	$(scan_check_sim) > $(SCAN_DIR)/scan_check.log 2>&1 || (tail -20 $(SCAN_DIR)/scan_check.log; false)
+	grep -E "^chain|SCAN CHECK" $(SCAN_DIR)/scan_check.log
+
+# A chain whose input is held must fail.
+scan-check-bad: $(SCAN_DIR)/placed.v
+	! $(scan_check_sim) +stuck=3 > $(SCAN_DIR)/scan_check_bad.log 2>&1
+	grep "SCAN CHECK FAIL" $(SCAN_DIR)/scan_check_bad.log
