@@ -11,6 +11,8 @@ RTL_FILES ?= rtl/coffeeberry_pkg.sv $(filter-out rtl/coffeeberry_pkg.sv,$(sort $
 SDC_FUNC := flow/coffeeberry_func.sdc
 SDC_SHIFT := flow/coffeeberry_shift.sdc
 
+SCAN_DIR := $(BUILD)/scan
+
 include tools/tools.mk
 
 # KIT VIEWS
@@ -161,4 +163,13 @@ flow-slack-bad: $(LAYOUT_DIR)/9_groute.odb
 	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
 
 # CONTINUOUS INTEGRATION
-ci: vectors-check reset-check reset-check-bad bench-signoff groute flow-slack check-floorplan check-floorplan-bad early
+ci: vectors-check reset-check reset-check-bad bench-signoff equiv groute flow-slack check-floorplan check-floorplan-bad scan-check scan-check-bad early
+
+# SCAN SHIFT CHECK
+# Netlist of the placed design, and run-time copies of the kit's cell models with the LVT names.
+STDCELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+$(SCAN_DIR)/placed.v: $(LAYOUT_DIR)/8_place.odb
+	mkdir -p $(SCAN_DIR)
+	DEF=$(LAYOUT_DIR)/placed.def NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
+	cat $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(STDCELL_MODELS)/empty.v > $(SCAN_DIR)/cells_rvt.v
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^`timescale/d' $(SCAN_DIR)/cells_rvt.v > $(SCAN_DIR)/cells_lvt.v
