@@ -165,7 +165,7 @@ Clocks and resets
 Scan
 ----
 
-Sixteen chains, each within one clock domain, are stitched by location after global placement. Chains 0 to 14 hold the clk flops (1,838 or 1,839 each) and chain 15 the 301 hclk flops. No chain ends on the first stage of a synchroniser, and the reset synchronisers stay out of the chains. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0. The scan ports are given 333 ps each way (1 ns for chain 15) in ``func`` and 3 ns in ``shift``.
+Sixteen chains, each within one clock domain, are stitched by location after global placement. Chains 0 to 14 hold the clk flops (1,826 or 1,827 each at commit 4c1b5d1) and chain 15 the 301 hclk flops. No chain ends on the first stage of a synchroniser, and the reset synchronisers stay out of the chains. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0. The scan ports are given 333 ps each way (1 ns for chain 15) in ``func`` and 3 ns in ``shift``.
 
 Size
 ----

@@ -22,7 +22,7 @@ Figures come from commit 4c1b5d1 (RTL, testbench and flow at that commit).
 | starting utilisation | 52% at 1.3:1 | 52.0%, core 268.92 x 206.82 um | `make floorplan` |
 | SLVT share | <= 25% | 0% | `make synth` |
 | M7 corridors | one third of the core width | 0.333 | `make check-floorplan` |
-| scan | 16 chains, one clock domain each | 15 clk chains of 1,838 to 1,839 flops, 1 hclk chain | `make check-floorplan` |
+| scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | `make check-floorplan`, `make scan-check` |
 | hold at FF, IR drop, DRC, LVS, routing | sign-off | not run yet | |
 
 ## Building
@@ -32,6 +32,9 @@ Figures come from commit 4c1b5d1 (RTL, testbench and flow at that commit).
     make groute           # global route
     make check-floorplan  # floorplan and scan targets of the placed design
     make early            # sign-off's early constraint run on the placed DEF
+    make reset-check      # four-state simulation: no control output unknown after reset
+    make equiv            # synthesized netlist against the RTL
+    make scan-check       # shift through every chain of the placed netlist
     make ci               # what CI runs (the test command)
 
 Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository.
@@ -63,11 +66,13 @@ Closed:
 - Full-size placement on the designed floorplan, placed WNS at SS within 5% of the period, with scan chains stitched and the floorplan check passing (it fails on the damaged case in `tests/cases/floorplan_bad/`).
 - Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic (commit 5632222); the survivors are explained in `runs/mutants.rst`.
 - Four-state reset check: no ready, valid, qualified tlast or AHB-Lite response output is unknown after reset (`make reset-check`).
+- Equivalence: the synthesized netlist is proved equal to the RTL (`make equiv`, about 30 s); the check fails on a netlist with one register input inverted (`make equiv-bad`).
+- Scan: all 16 chains of the placed netlist shift a random pattern through in the four-state simulator (`make scan-check`), and a held chain input fails.
 - `signoff run --early` on the placed DEF: lock, placement (taps), sdc, constrained and exceptions pass.
 
 Open (`signoff/pending` lists those that sign-off judges):
 
 - Size: 111,771 cells against the planned 78,000, with `LANES` = 4. The 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The block is above the single-level sign-off capacity of about 110,000 cells, so `LANES` may have to drop to 3 at RTL freeze.
-- Clock tree, hold at FF, detailed routing, GDS, equivalence, coverage, gate-level simulation and the whole sign-off run have not been run. The RTL is not frozen, and the outline is still computed by the floorplan stage.
-- Own scripts still to write: scan shift simulation through every chain, the four-state reset simulation, skew and insertion delay, and the corridor check on routed wires.
+- Clock tree, hold at FF, detailed routing, GDS, equivalence of the routed netlist, coverage, gate-level simulation and the whole sign-off run have not been run. The RTL is not frozen, and the outline is still computed by the floorplan stage.
+- Own scripts still to write: skew and insertion delay, and the corridor check on routed wires.
 - Forward projection with more than one pass per column (row steps below 0.5) takes `4 x (1 + 256 k) + 2` cycles a view set, beyond 1,100, as the specification states.
