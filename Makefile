@@ -16,15 +16,17 @@ SCAN_DIR := $(BUILD)/scan
 include tools/tools.mk
 
 # KIT VIEWS
-# Slow corner, LVT and RVT; SLVT only if timing needs it.
+# Slow corner, LVT and RVT; SLVT only if timing needs it. The fast corner joins from the clock
+# tree on, for hold.
 VTS ?= L R
-cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+cell_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib))
 MACROS := fakeregfile_128x64 fakeram_256x128
 
 export DESIGN_TOP THREADS PLATFORM_DIR
-export LIB_FILES := $(cell_libs)
+export LIB_FILES := $(call cell_libs,SS)
+export FAST_LIB_FILES := $(call cell_libs,FF)
 export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export SC_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -36,19 +38,24 @@ export FLOW_DIR := flow
 export CORRIDORS ?= flow/corridors.tcl
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
+FINAL_DIR := $(BUILD)/final
 export BUILD_DIR := $(LAYOUT_DIR)
+export FINAL_DIR
 export SDC_FILE := $(SDC_FUNC)
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan place groute check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan place groute cts route finish gds check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
 place: $(LAYOUT_DIR)/8_place.odb
 groute: $(LAYOUT_DIR)/9_groute.odb
+cts: $(LAYOUT_DIR)/10_cts.odb
+route: $(LAYOUT_DIR)/11_route.odb
+finish: $(LAYOUT_DIR)/12_finish.odb
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs or settings changes: its stamp is
@@ -93,6 +100,29 @@ $(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb))
 $(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb))
 $(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
+$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb))
+$(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
+$(eval $(call stage,12_finish,finish,$(LAYOUT_DIR)/11_route.odb))
+
+# GDS
+# The cells' layouts are merged onto the final DEF as instances, with the platform's layer map
+# (pins on datatype 251). Its technology file names the LEFs relative to the DEF's folder. The
+# two macros have no layout in the kit, so the merge may leave them empty.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_FILE := $(FINAL_DIR)/$(DESIGN_TOP).gds
+
+gds: $(GDS_FILE)
+
+$(GDS_FILE): $(LAYOUT_DIR)/12_finish.odb $(GDS_CELLS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
+	  --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_TOP) \
+	  -rd in_def=$(FINAL_DIR)/$(DESIGN_TOP).def -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; false)
+	grep -E "ERROR|WARNING|orphan|matching" $(FINAL_DIR)/gds.log || true
 
 # Outline, macro and pin placement become fixed inputs once the RTL is frozen.
 freeze: $(LAYOUT_DIR)/3_pins.odb
@@ -148,22 +178,27 @@ vectors-check:
 bench-signoff:
 	signoff run signoff/coffeeberry.toml --only lock,design,bench,mutants -j 4
 
-# Negative slack of the flow fails unless signoff/pending lists it under flow_setup_slack.
+# Negative slack or router violations of the routed block fail unless signoff/pending lists
+# them under flow_setup_slack, flow_hold_slack or flow_router_drc.
 PENDING ?= signoff/pending
-flow-slack: $(LAYOUT_DIR)/9_groute.odb
-	@slack=$$(grep -h "^worst slack max" $(LAYOUT_DIR)/9_groute.log | awk '{print $$NF}'); \
-	  test -n "$$slack" || { echo "no slack in $(LAYOUT_DIR)/9_groute.log"; exit 1; }; \
-	  echo "global-route worst setup slack $$slack ps"; \
-	  if awk "BEGIN { exit !($$slack < 0) }"; then \
-	    grep -q "^flow_setup_slack " $(PENDING) || { echo "negative slack not listed in $(PENDING)"; exit 1; }; \
-	  fi
+flow-slack: $(LAYOUT_DIR)/12_finish.odb
+	@setup=$$(grep -h "^worst slack max" $(LAYOUT_DIR)/12_finish.log | awk '{print $$NF}'); \
+	  hold=$$(grep -h "^worst slack min" $(LAYOUT_DIR)/12_finish.log | awk '{print $$NF}'); \
+	  drc=$$(grep -h "^router violations after the route:" $(LAYOUT_DIR)/11_route.log | awk '{print $$NF}'); \
+	  test -n "$$setup" -a -n "$$hold" -a -n "$$drc" || { echo "a figure is missing from the route or finish log"; exit 1; }; \
+	  echo "routed: setup slack $$setup ps at SS, hold slack $$hold ps at FF, $$drc router violations"; \
+	  status=0; \
+	  if awk "BEGIN { exit !($$setup < 0) }"; then grep -q "^flow_setup_slack " $(PENDING) || { echo "negative setup slack not listed in $(PENDING)"; status=1; }; fi; \
+	  if awk "BEGIN { exit !($$hold < 0) }"; then grep -q "^flow_hold_slack " $(PENDING) || { echo "negative hold slack not listed in $(PENDING)"; status=1; }; fi; \
+	  if [ "$$drc" != 0 ]; then grep -q "^flow_router_drc " $(PENDING) || { echo "router violations not listed in $(PENDING)"; status=1; }; fi; \
+	  exit $$status
 
 # The same check with an empty list must fail while the slack is negative.
-flow-slack-bad: $(LAYOUT_DIR)/9_groute.odb
+flow-slack-bad: $(LAYOUT_DIR)/12_finish.odb
 	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
 
 # CONTINUOUS INTEGRATION
-ci: vectors-check reset-check reset-check-bad bench-signoff equiv groute flow-slack check-floorplan check-floorplan-bad scan-check scan-check-bad early
+ci: vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack check-floorplan check-floorplan-bad scan-check scan-check-bad early
 
 # SCAN SHIFT CHECK
 # Netlist of the placed design, and run-time copies of the kit's cell models with the LVT names.

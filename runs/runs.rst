@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run is at full size on the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates and the setup uncertainty in, before the clock tree. Hold, routing overflow and DRC are not measured before a clock tree and detailed routing exist.
+Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner (FF), with scan flops, clock gates, 5% derates and the uncertainties in. Rows before the clock tree have ideal clocks, and hold, overflow and DRC are not measured there.
 
 .. list-table::
    :header-rows: 1
@@ -62,4 +62,23 @@ Every run is at full size on the slow corner (SS, 0.63 V, 100 C) with scan flops
      - not run
      - 111,771
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``.
+   * - 4c1b5d1
+     - 4
+     - clock tree, repaired
+     - -15.4
+     - -0.34
+     - +10.0
+     -
+     -
+     - 111,771
+   * - 4c1b5d1
+     - 4
+     - detailed route, extracted
+     - -14.5
+     - -0.10
+     - +2.6
+     - none
+     - 0
+     - 111,771
+
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``.

@@ -1,0 +1,145 @@
+set both_corners 1
+read_db $::env(BUILD_DIR)/8_place.odb
+source $::env(FLOW_DIR)/setup.tcl
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked well before the
+# registers, so their clock pins leave the net for the tree and are hung on it afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk clk}} continue
+    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+# The skew bound keeps the builder from spending skew on data paths. Without copies of the
+# clock gates, every gate sat about 230 ps ahead of its registers and its enable missed setup
+# by 256 ps.
+clock_tree_synthesis -max_skew 40 -clone_clock_gates
+report_cts -out_file $build/cts.rpt
+
+# Every net of the tree below the given net, through buffers and inverters but not gates.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# HANG THE MACROS
+# Each macro gets a copy of the nearest leaf buffer of its tree, fed from the same net, so its
+# clock arrives with the registers'. Both bank pins stand within a micron and share one copy.
+set leaves_of {}
+set copies 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root
+  set inst [$iterm getInst]
+  if {![dict exists $leaves_of $root]} {
+    set leaves {}
+    foreach net [tree_nets [$block findNet $root]] {
+      set registers 0
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && [regexp {^(SDFH|DFF)} [[[$sink getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers} { lappend leaves [driver_of $net] }
+    }
+    dict set leaves_of $root $leaves
+  }
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set best ""
+  foreach leaf [dict get $leaves_of $root] {
+    lassign [[$leaf getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+  }
+  set leaf [lindex $best 1]
+
+  set name "[$inst getName]_clock"
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set leaf_inst [$leaf getInst]
+    set copy [odb::dbInst_create $block [$leaf_inst getMaster] "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach pin [$leaf_inst getITerms] {
+      if {[$pin isInputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet] }
+    }
+    [$copy findITerm [[$leaf getMTerm] getName]] connect $net
+    $copy setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  $iterm connect $net
+}
+global_connect
+puts "macro clock pins hung on the tree: [llength $macro_clock_pins], by $copies buffers"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+repair_clock_tree -max_skew 40
+
+# TIMING WITH THE TREE
+# Port budgets follow the built tree from here on.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "after the tree, before repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# REPAIR
+# Hold is repaired at FF with a margin for what routing and the block's edge take. The
+# macros' data pins need the most hold buffers.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+puts "after repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+report_checks -path_delay max -group_path_count 10 -format end > $build/cts_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end -corner fast > $build/cts_hold_ends.txt
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $build/10_cts.odb
