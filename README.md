@@ -6,30 +6,36 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the placed block (`make picture`, commit 4c1b5d1): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells and the supply mesh are not drawn.
 
-**Status: not signed off.** The design is placed at full size on its floorplan. Clock tree, routing, GDS and the whole sign-off run are open (see Open items).
+**Status: not signed off.** The design is placed, clock-tree synthesized and routed at full size on its floorplan, and streams to GDS. Setup misses by 14.5 ps after routing, and the whole sign-off run has not been made yet (see Closed and open).
 
 ## Targets and results
 
-Figures come from commit 4c1b5d1 (RTL, testbench and flow at that commit).
+Figures come from commit 4c1b5d1 (RTL, testbench and flow up to placement) unless a row names another. The RTL has not changed since.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | view-set interval | <= 1,100 cycles | 1,040 (backprojection), 1,030 (forward) | bench `workload` |
 | position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | bench `workload` (PERF_SWITCH) |
-| core clock, setup at SS after placement | 666 ps, WNS within -33 ps | WNS -3.8 ps, TNS -13 ps (global route: -5.7 ps) | `make place` |
+| core clock, setup at SS after placement | 666 ps, WNS within -33 ps | WNS -3.8 ps, TNS -13 ps | `make place` |
+| core clock, setup at SS after routing (extracted) | 666 ps, no negative slack | WNS -14.5 ps, TNS -99 ps | `make finish` (commit 03afaf9) |
+| hold at FF after routing | no negative slack | +2.6 ps | `make finish` (commit 03afaf9) |
+| router violations | none | 0 | `make route` (commit 03afaf9) |
+| clk insertion and skew (extracted, SS) | | 274 to 364 ps at register and macro clock pins | `make finish` (commit 03afaf9) |
 | size | about 78,000 cells (base) | 111,771: off the estimate (see below) | `make synth` |
 | LANES | 4 to 8, planned 8 | 4 | `make synth` |
 | starting utilisation | 52% at 1.3:1 | 52.0%, core 268.92 x 206.82 um | `make floorplan` |
 | SLVT share | <= 25% | 0% | `make synth` |
 | M7 corridors | one third of the core width | 0.333 | `make check-floorplan` |
 | scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | `make check-floorplan`, `make scan-check` |
-| hold at FF, IR drop, DRC, LVS, routing | sign-off | not run yet | |
+| IR drop, power, DRC, LVS, sign-off timing | sign-off | not run yet | |
 
 ## Building
 
     make synth            # synthesis at the slow corner
     make place            # floorplan, macros, pins, grid, scan, placement and repair
     make groute           # global route
+    make finish           # clock tree, repair, routing, fill, final DEF and netlist
+    make gds              # GDS of the finished block
     make check-floorplan  # floorplan and scan targets of the placed design
     make early            # sign-off's early constraint run on the placed DEF
     make reset-check      # four-state simulation: no control output unknown after reset
@@ -73,6 +79,7 @@ Closed:
 Open (`signoff/pending` lists those that sign-off judges):
 
 - Size: 111,771 cells against the planned 78,000, with `LANES` = 4. The 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The block is above the single-level sign-off capacity of about 110,000 cells, so `LANES` may have to drop to 3 at RTL freeze.
-- Clock tree, hold at FF, detailed routing, GDS, equivalence of the routed netlist, coverage, gate-level simulation and the whole sign-off run have not been run. The RTL is not frozen, and the outline is still computed by the floorplan stage.
-- Own scripts still to write: skew and insertion delay, and the corridor check on routed wires.
+- Setup after routing: -14.5 ps at SS on geometry and lane corner-weight paths (`signoff/pending`); no timing repair after routing yet.
+- Equivalence of the routed netlist, coverage, gate-level simulation, the shift mode after the tree, IR drop, DRC, LVS and the whole sign-off run have not been run. The macros have no layout in the kit, so they are empty in the GDS. The RTL is not frozen, and the outline is still computed by the floorplan stage.
+- Own scripts still to write: skew and insertion delay at every corner, and the corridor check on routed wires.
 - Forward projection with more than one pass per column (row steps below 0.5) takes `4 x (1 + 256 k) + 2` cycles a view set, beyond 1,100, as the specification states.
