@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran ``signoff run signoff/coffeeberry.toml -j 4`` once on the routed block (RTL of commit 4c1b5d1, flow of commit 03afaf9, ``make gds``), before the structure and crossing entries of commit c6282f3 existed. The run took about 40 minutes and stayed below 17 GB.
+We ran ``signoff run signoff/coffeeberry.toml -j 4`` once on the routed block (RTL of commit 4c1b5d1, flow of commit 03afaf9, ``make gds``), before the structure and crossing entries of commit c6282f3 existed. Our command line gave it 50 minutes, and it stayed below 17 GB.
 
 Checks that passed: lock, size, design, bench, placement, coverage, grid, equiv (final netlist against the synthesized one, scan_en held at 0), lvs (metal and vias traced to the cell pins, macros as black boxes), electrical, parasitics, corners, power, macros, gatesim (24 of 24 runs on both netlists from random starts and all ones), sdc.
 
@@ -33,4 +33,4 @@ Diagnosis and next steps:
 - ir: the worst drop sits at the north-east banks, where the east corridor leaves no M7 straps above them, so their current reaches the M8/M9 mesh only through the narrow M5 and M6 straps. The corridors and the macro grids need to be placed together with the banks.
 - rtl: the differing registers are the geometry's constant term and its neighbours, whose bits synthesis holds constant. The equivalence proof of the synthesized netlist passes, so these registers need either a synthesis setting that keeps them as written or a [[retimed]] entry with that proof as its reason.
 
-The remaining checks of the run (routing, drc, clocks, constrained, exceptions, mutants, goals, record) had not finished when this record was written; their results are not taken from this run.
+The 50-minute limit stopped the run before routing, drc, clocks, constrained, exceptions, mutants, goals and record reported, so those checks are unknown for this layout. The next whole run needs about an hour (or ``patience`` in the configuration for the slow checks).

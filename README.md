@@ -81,6 +81,6 @@ Open (`signoff/pending` lists those that sign-off judges):
 
 - Size: 111,771 cells against the planned 78,000, with `LANES` = 4. The 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The block is above the single-level sign-off capacity of about 110,000 cells, so `LANES` may have to drop to 3 at RTL freeze.
 - Setup after routing: -14.5 ps at SS on geometry and lane corner-weight paths (`signoff/pending`); no timing repair after routing yet.
-- The first whole sign-off run (`runs/first_signoff.rst`, routed block of commit 03afaf9) passed lock, size, design, bench, placement, coverage, grid, equiv, lvs, electrical, parasitics, corners, power, macros, gatesim and sdc. It failed slack (setup -11 ps, hold -1.2 ps), ir (VDD 24.5%, VSS 10.8% at the north-east banks) and rtl (96 geometry registers that synthesis holds constant). structure and crossings failed on missing configuration, which is now in place and passes. Its routing, drc, clocks and remaining checks are not reported yet. The macros have no layout in the kit, so they are empty in the GDS. The RTL is not frozen, and the outline is still computed by the floorplan stage.
+- The first whole sign-off run (`runs/first_signoff.rst`, routed block of commit 03afaf9) passed lock, size, design, bench, placement, coverage, grid, equiv, lvs, electrical, parasitics, corners, power, macros, gatesim and sdc. It failed slack (setup -11 ps, hold -1.2 ps), ir (VDD 24.5%, VSS 10.8% at the north-east banks) and rtl (96 geometry registers that synthesis holds constant). structure and crossings failed on missing configuration, which is now in place and passes. A 50-minute limit on our command line stopped it before routing, drc, clocks, constrained, exceptions, mutants, goals and record reported. The macros have no layout in the kit, so they are empty in the GDS. The RTL is not frozen, and the outline is still computed by the floorplan stage.
 - Own scripts still to write: skew and insertion delay at every corner, and the corridor check on routed wires.
 - Forward projection with more than one pass per column (row steps below 0.5) takes `4 x (1 + 256 k) + 2` cycles a view set, beyond 1,100, as the specification states.
