@@ -66,3 +66,8 @@ max = 1100
 [[goal]]
 figure = "bench_switch_cycles"
 max = 8
+
+# outline fixed at RTL freeze: die 273.24 x 211.14 um, core 268.92 x 206.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 57692
