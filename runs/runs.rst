@@ -91,7 +91,7 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - not counted
    * - 4c1b5d1
      - 4
-     - final, as above with the repair's area setting at 10
+     - final, as above with ten times the repair's area allowance
      - -29.9
      - -2.24
      - +2.1

@@ -21,16 +21,16 @@ We tried three changes on the same placement, each in a build of its own at 8 th
      - -42.1 / +1.9 ps
      - -28.5 / -2.9 ps
      - -17.0 / +2.5 ps (ECO)
-   * - and repair allowed ten times the area per share of period (laypnr's area setting)
+   * - and repair allowed to spend ten times the area for a share of the period
      - -53.2 / +1.4 ps
      - -47.9 / -2.0 ps
      - -29.9 / +2.1 ps
-   * - SLVT cells allowed in layout repair (synthesis unchanged), area setting dropped
+   * - SLVT cells allowed in layout repair (synthesis unchanged), area allowance dropped
      - +9.5 / +15.0 ps
      - -3.2 / +2.7 ps
      - +5.4 / +12.3 ps
 
-The area setting made things worse and was dropped. SLVT closed timing. The layout takes SLVT only where repair needs it, 7.6% of the cells at the end against a limit of 25% (``make check-routed``, item ``slvt_share``).
+The larger area allowance made things worse and was dropped. SLVT closed timing. The layout takes SLVT only where repair needs it, 7.6% of the cells at the end against a limit of 25% (``make check-routed``, item ``slvt_share``).
 
 The routed ECO stage (``flow/eco.tcl``, stage 12) extracts the routed block, repairs setup and hold with 5 ps margins on it, and routes the changed nets again incrementally. On the final floorplan it took the block from -8.7 ps of hold at FF (7 ends) to +12.7 ps with 2,225 hold buffers, setup stayed at +12.9 ps at SS, and the router left no violation.
 
