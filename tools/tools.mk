@@ -72,9 +72,10 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_DIR)/ref.v
 	$(call equiv_check,equiv) exit $$status
 
 # FINAL NETLIST
-# The final netlist is proved equal to the synthesized one, register by register, with scan_en
-# held at 0 and the scan outputs taken off both. With make equiv this proves it equal to the
-# RTL. A direct proof against the RTL found no relation between the registers in 600 s.
+# The final netlist is proved equal to the synthesized one with scan_en held at 0 and the scan
+# outputs taken off both, once register by register (paired) and once with the registers free.
+# With make equiv this proves it equal to the RTL. A direct proof against the RTL found no
+# relation between the registers in 600 s.
 .PHONY: equiv-final equiv-final-bad
 $(EQUIV_DIR)/synth_functional.v: $(EQUIV_NETLIST)
 	mkdir -p $(@D)
@@ -86,15 +87,20 @@ $(EQUIV_DIR)/final.v: $(BUILD)/layout/13_finish.odb
 
 equiv-final: $(EQUIV_DIR)/synth_functional.v $(EQUIV_DIR)/final.v
 	$(call equiv_job,equiv/final.v,equiv_final,tools/equiv_layout.yaml)
-	$(call equiv_check,equiv_final) exit $$status
+	$(call equiv_job,equiv/final.v,equiv_final_free,tools/equiv_layout_free.yaml)
+	$(call equiv_check,equiv_final) paired=$$status; \
+	  $(call equiv_check,equiv_final_free) test $$paired -eq 0 -a $$status -eq 0
 
-# One register input of the final netlist is inverted, and the check must not pass. eqcheck
-# answers 2 (no answer) here rather than 1, since the cloned clock gates have no partner once a
-# difference is found; make equiv-final fails on either.
+# The driver of one output of the final netlist is inverted. The job with free registers must
+# find the difference (exit 1). The paired job must not pass, and answers 2 (no answer) here,
+# since the cloned clock gates have no partner once a difference is found.
+DAMAGED_OUTPUT ?= ahb_hresp
 equiv-final-bad: $(EQUIV_DIR)/synth_functional.v $(EQUIV_DIR)/final.v
-	python3 tools/damage_netlist.py $(EQUIV_DIR)/final.v $(EQUIV_DIR)/final_damaged.v $(DAMAGED_REGISTER)
+	python3 tools/damage_netlist.py $(EQUIV_DIR)/final.v $(EQUIV_DIR)/final_damaged.v 'output=$(DAMAGED_OUTPUT)'
 	$(call equiv_job,equiv/final_damaged.v,equiv_final_bad,tools/equiv_layout.yaml)
-	$(call equiv_check,equiv_final_bad) test $$status -ne 0
+	$(call equiv_job,equiv/final_damaged.v,equiv_final_free_bad,tools/equiv_layout_free.yaml)
+	$(call equiv_check,equiv_final_bad) paired=$$status; \
+	  $(call equiv_check,equiv_final_free_bad) test $$paired -ne 0 -a $$status -eq 1
 
 # One register input of the netlist is inverted, and the check must find it (exit 1).
 equiv-bad: $(EQUIV_NETLIST) $(EQUIV_DIR)/ref.v
