@@ -54,7 +54,8 @@ set_output_delay {*}$fabric -max 900 $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
 # SCAN PORTS
-# Chains 0 to 14 hold clk registers and chain 15 the hclk registers.
+# Chains 0 to 14 hold clk registers and chain 15 the hclk registers. The tester's pads and the
+# chip's wiring take 3 ns of the 10 ns shift period each way.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {

@@ -26,6 +26,8 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 0.9]
 
+# Scan ports carry no data in func, and the tester shifts at 10 ns in shift. The functional
+# ports keep their budgets in shift.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -33,10 +35,28 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
-name = "*"
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 0.27]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["s_view_*", "m_view_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["s_tile_*", "m_tile_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["ahb_*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
 
 [[macro]]
 name = "fakeregfile_128x64"
