@@ -142,6 +142,12 @@ def view_geometry(scanner, tile, lanes):
     return positions, worst
 
 
+def row_step_range(scanner, reach):
+    """Smallest and largest dv of voxels up to reach (mm) from the rotation axis, over a turn."""
+    scale = scanner.source_detector * scanner.plane / scanner.row_pitch
+    return scale / (scanner.source_radius + reach), scale / (scanner.source_radius - reach)
+
+
 def linear_sets(u0, du_dx, du_dy, v0, dv, dv0_dx=0.0, dv0_dy=0.0):
     """Hand-made geometry of one position: exact steps with no curvature."""
     return (Coefficients.from_real(u0, du_dx, du_dy), Coefficients.from_real(v0, dv0_dx, dv0_dy), Coefficients.from_real(dv))
@@ -161,6 +167,7 @@ if __name__ == "__main__":
     scanner = Scanner()
     worst = 0.0
     worst_evaluated = 0.0
+    reach = 0.0
     for index in range(64):
         angle = 2 * math.pi * index / 64
         radius = 20.0 + 3.0 * (index % 24)
@@ -168,4 +175,12 @@ if __name__ == "__main__":
         positions, report = view_geometry(scanner, tile, 8)
         worst = max(worst, report.fit_error)
         worst_evaluated = max(worst_evaluated, report.evaluated_error)
+        corner = math.hypot(abs(tile.centre_x) + 7.5 * scanner.voxel, abs(tile.centre_y) + 7.5 * scanner.voxel)
+        reach = max(reach, corner)
     print(f"fit error {worst:.3e} ({worst * 1024:.3f} of 1/1024), evaluated error {worst_evaluated:.3e} ({worst_evaluated * 512:.3f} of 1/512)")
+
+    # row steps over the field of view
+    smallest, largest = row_step_range(scanner, reach)
+    print(f"field of view {reach:.1f} mm: dv {smallest:.3f} to {largest:.3f} at {scanner.plane} mm planes")
+    print(f"dv below 0.5 somewhere under {0.5 * scanner.plane / smallest:.3f} mm planes, "
+          f"everywhere under {0.5 * scanner.plane / largest:.3f} mm")

@@ -401,10 +401,10 @@ def realistic_samples(rng, view):
 SCANNER = Scanner()
 
 
-def realistic_header(direction, view, lanes, work_pair=0, passes_log2=0):
+def realistic_header(direction, view, lanes, work_pair=0, passes_log2=0, scanner=SCANNER):
     angle = 0.31 + 0.0123 * view
     tile = Tile(38.0 + 0.5 * (view % 3), -22.0, -9.0 + 0.2 * (view % 5), angle)
-    positions, report = view_geometry(SCANNER, tile, lanes)
+    positions, report = view_geometry(scanner, tile, lanes)
     FIT_REPORTS.append(report)
     return Header(direction, work_pair, passes_log2, [tuple(sets) for sets in positions])
 
@@ -735,6 +735,18 @@ def climb_header(dv, passes_log2, work_pair=0):
     return linear_header(FORWARD, positions, work_pair, passes_log2)
 
 
+# At 0.25 mm planes the row step stays below 0.5 over the whole field of view.
+FINE_SCANNER = Scanner(plane=0.25)
+
+
+def two_pass_header(view, lanes):
+    header = realistic_header(FORWARD, view, lanes, passes_log2=1, scanner=FINE_SCANNER)
+    single = forward([0] * COLUMNS, Header(FORWARD, 0, 0, header.coefficients), lanes)
+    if single.err_step == 0:
+        raise ValueError(f"forward_steps: view {view} at 0.25 mm planes fits in one pass")
+    return header
+
+
 def run_forward_steps(lanes):
     run = Run("forward_steps", lanes, 606)
     run.start()
@@ -763,6 +775,34 @@ def run_forward_steps(lanes):
     run.forward(climb_header(0.3, passes_log2=1, work_pair=1))
     run.forward(climb_header(0.3, passes_log2=2, work_pair=0))
     run.drain(40000)
+    run.check_counters()
+
+    # two-pass interval at the bench geometry
+    run.phase(5)
+    two_pass_interval = POSITIONS * (1 + 2 * COLUMNS) + 2
+    run.emit(OP_MEASURE, 2)
+    header = two_pass_header(0, lanes)
+    for _ in range(6):
+        run.forward(header)
+    run.drain(40000)
+    run.emit(OP_MEASURE, 3, 2, 1, 1)
+    run.emit(OP_MEASURE, 7, two_pass_interval)
+    run.check_counters()
+
+    # Allow one cycle over the interval when the view changes every set. Unload reads give way to
+    # the fetches of the running set, so a result frame can start a cycle early or late.
+    run.phase(6)
+    run.emit(OP_MEASURE, 2)
+    for view in range(1, 7):
+        run.forward(two_pass_header(view, lanes))
+    run.drain(40000)
+    run.emit(OP_MEASURE, 6, 2, two_pass_interval + 1)
+    run.check_counters()
+
+    # 0.25 mm planes in one pass
+    run.phase(7)
+    run.forward(realistic_header(FORWARD, 7, lanes, scanner=FINE_SCANNER))
+    run.drain(30000)
     run.check_counters()
     run.finish()
     return run

@@ -900,6 +900,15 @@ module coffeeberry_tb;
     end
   endtask
 
+  // Figure of its own, kept apart from the goals of the one-pass workload.
+  task automatic report_two_pass(input int expected);
+    $display("FIGURE viewset_cycles_two_pass %0d", interval_forward);
+    checks++;
+    if (interval_forward != expected) begin
+      fail($sformatf("two-pass view-set interval %0d, expected %0d", interval_forward, expected));
+    end
+  endtask
+
   task automatic check_interval_limit(input int skip, input int limit);
     int value;
     int largest;
@@ -1041,6 +1050,7 @@ module coffeeberry_tb;
             3: evaluate_intervals(int'(d), int'(b), c != 0);
             5: report_figures(int'(b));
             6: check_interval_limit(int'(b), int'(c));
+            7: report_two_pass(int'(b));
             default: fail($sformatf("unknown measurement %0d", a));
           endcase
         end
