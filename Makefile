@@ -49,7 +49,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -101,10 +101,10 @@ $(eval $(call stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb,$(wildcard flow/pin_p
 $(eval $(call stage,4_grid,grid,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call stage,5_scan,scan_swap,$(LAYOUT_DIR)/4_grid.odb))
 $(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb))
-$(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb))
+$(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb,flow/scan_domains.tcl))
 $(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
-$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb))
+$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl))
 $(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
 $(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/11_route.odb))
 $(eval $(call stage,13_finish,finish,$(LAYOUT_DIR)/12_eco.odb))
@@ -208,6 +208,15 @@ picture:
 	  (tail -20 $(LAYOUT_DIR)/picture.log; false)
 	cp $(LAYOUT_DIR)/layout.png doc/layout.png
 
+# Highlights and labels need the viewer itself (-gui), which runs offscreen like the picture above.
+UNIT_DEF ?= $(LAYOUT_DIR)/placed.def
+unit-picture:
+	QT_QPA_PLATFORM=offscreen DEF=$(UNIT_DEF) PICTURE=$(LAYOUT_DIR)/unit_picture.png \
+	  REPORT=$(LAYOUT_DIR)/unit_placement.txt \
+	  openroad -gui -no_splash -exit scripts/unit_picture.tcl > $(LAYOUT_DIR)/unit_picture.log 2>&1 || \
+	  (tail -20 $(LAYOUT_DIR)/unit_picture.log; false)
+	cp $(LAYOUT_DIR)/unit_picture.png doc/units.png
+
 # VERIFICATION
 # The vectors are generated files: a rebuild must give the committed ones.
 vectors-check:
@@ -253,11 +262,12 @@ signoff:
 ci: vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack equiv-final equiv-final-bad check-floorplan check-floorplan-bad check-routed check-routed-bad scan-check scan-check-bad early
 
 # SCAN SHIFT CHECK
-# Netlist of the placed design, and run-time copies of the kit's cell models with the LVT names.
+# The final netlist, whose chains were stitched again after the clock tree, and run-time copies
+# of the kit's cell models with the LVT and SLVT names.
 STDCELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-$(SCAN_DIR)/placed.v: $(LAYOUT_DIR)/8_place.odb
+$(SCAN_DIR)/final.v: $(LAYOUT_DIR)/13_finish.odb
 	mkdir -p $(SCAN_DIR)
-	DEF=$(LAYOUT_DIR)/placed.def NETLIST_OUT=$@ openroad -no_splash -exit scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1
+	cp $(FINAL_DIR)/$(DESIGN_TOP).v $@
 	cat $(STDCELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(STDCELL_MODELS)/empty.v > $(SCAN_DIR)/cells_rvt.v
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e '/^`timescale/d' $(SCAN_DIR)/cells_rvt.v > $(SCAN_DIR)/cells_lvt.v
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' -e '/^`timescale/d' $(SCAN_DIR)/cells_rvt.v > $(SCAN_DIR)/cells_slvt.v

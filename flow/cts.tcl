@@ -51,8 +51,15 @@ proc driver_of {net} {
 }
 
 # HANG THE MACROS
-# Each macro gets a copy of the nearest leaf buffer of its tree, fed from the same net, so its
-# clock arrives with the registers'. Both bank pins stand within a micron and share one copy.
+# Each macro is clocked from the input net of the buffer that drives its nearest leaf buffer,
+# through a strong buffer of its own, so its clock skips a stage of the tree and arrives about
+# one leaf stage ahead of the registers around it. Its data pins need 50 ps of hold, which the
+# registers that drive them then mostly cover, and their setup slack (at least 149 ps on the
+# routed block of commit 7ef33f5) pays for the lead. The buffer stands beside that tree buffer
+# and drives the long wire to the pins, since beside the pins its input wire loaded the tree
+# net. Both bank pins stand within a micron and share one buffer.
+set macro_tap_levels 2
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set leaves_of {}
 set copies 0
 foreach entry $macro_clock_pins {
@@ -78,20 +85,25 @@ foreach entry $macro_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
   }
-  set leaf [lindex $best 1]
+
+  # Up the tree from the leaf, through buffers only.
+  set tap [[lindex $best 1] getInst]
+  for {set level 1} {$level < $macro_tap_levels} {incr level} {
+    set upper [driver_of [[$tap findITerm A] getNet]]
+    if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} break
+    set tap [$upper getInst]
+  }
 
   set name "[$inst getName]_clock"
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set leaf_inst [$leaf getInst]
-    set copy [odb::dbInst_create $block [$leaf_inst getMaster] "${name}_buffer"]
+    set copy [odb::dbInst_create $block $macro_clock_buffer "${name}_buffer"]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    foreach pin [$leaf_inst getITerms] {
-      if {[$pin isInputSignal]} { [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet] }
-    }
-    [$copy findITerm [[$leaf getMTerm] getName]] connect $net
-    $copy setLocation [expr {$pin_x - round(2.0 * $dbu)}] $pin_y
+    [$copy findITerm A] connect [[$tap findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    lassign [$tap getLocation] tap_x tap_y
+    $copy setLocation $tap_x [expr {$tap_y + [[$tap getMaster] getHeight]}]
     $copy setPlacementStatus PLACED
     incr copies
   }
@@ -99,11 +111,15 @@ foreach entry $macro_clock_pins {
 }
 global_connect
 puts "macro clock pins hung on the tree: [llength $macro_clock_pins], by $copies buffers"
+source $::env(POST_CTS_TCL)
+
+# SCAN ORDER
+# The chains are stitched again now that the leaf groups of the tree are known.
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 detailed_placement
 check_placement
 estimate_parasitics -placement
-source $::env(POST_CTS_TCL)
 
 # TIMING WITH THE TREE
 # Port budgets follow the built tree from here on.

@@ -1,4 +1,4 @@
-// Shifts a random pattern through every scan chain of the placed netlist.
+// Shifts a random pattern through every scan chain of the final netlist.
 `timescale 1ns / 1ps
 module scan_shift_tb;
 
