@@ -109,17 +109,17 @@ equiv-bad: $(EQUIV_NETLIST) $(EQUIV_DIR)/ref.v
 	$(call equiv_check,equiv_bad) test $$status -eq 1
 
 # SCAN SHIFT SIMULATION
-# Every chain of the placed netlist must return its pattern after its own length.
+# Every chain of the final netlist must return its pattern after its own length.
 scan_check_sim = poppy sim $(SCAN_DIR)/cells_rvt.v $(SCAN_DIR)/cells_lvt.v $(SCAN_DIR)/cells_slvt.v tb/macros/fakeregfile_128x64.v \
-  tb/macros/fakeram_256x128.v $(SCAN_DIR)/placed.v tb/scan_shift_tb.sv --top scan_shift_tb -nospecify \
+  tb/macros/fakeram_256x128.v $(SCAN_DIR)/final.v tb/scan_shift_tb.sv --top scan_shift_tb -nospecify \
   $$(awk '{printf "+length%d=%d ", $$1, $$3}' $(LAYOUT_DIR)/scan_chains.txt)
 
 .PHONY: scan-check scan-check-bad
-scan-check: $(SCAN_DIR)/placed.v
+scan-check: $(SCAN_DIR)/final.v
 	$(scan_check_sim) > $(SCAN_DIR)/scan_check.log 2>&1 || (tail -20 $(SCAN_DIR)/scan_check.log; false)
 	grep -E "^chain|SCAN CHECK" $(SCAN_DIR)/scan_check.log
 
 # A chain whose input is held must fail.
-scan-check-bad: $(SCAN_DIR)/placed.v
+scan-check-bad: $(SCAN_DIR)/final.v
 	! $(scan_check_sim) +stuck=3 > $(SCAN_DIR)/scan_check_bad.log 2>&1
 	grep "SCAN CHECK FAIL" $(SCAN_DIR)/scan_check_bad.log
