@@ -74,6 +74,7 @@ proc finite {value} {
 set failures 0
 set unclocked {}
 set latencies {}
+set sink_pins {}
 foreach pin $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -85,6 +86,7 @@ foreach pin $sinks {
   foreach clock $clocks {
     dict lappend latencies $clock [list [get_full_name $pin] $early $late]
   }
+  dict set sink_pins [get_full_name $pin] [list [sta::sta_to_db_inst [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]]
 }
 if {[llength $unclocked]} {
   puts "FAIL clock_report $corner [llength $unclocked] clock pins without a propagated clock: [lrange [lsort $unclocked] 0 5]"
@@ -137,6 +139,114 @@ foreach clock {clk hclk} {
       incr failures
     }
   }
+}
+
+# REGISTERS, GATED BRANCHES AND MACROS
+# Registers alone, each clock gate's registers (the gate found up the tree through buffers),
+# and each macro clock pin against the registers that drive the macro's inputs. The lead is
+# how much earlier the macro's clock arrives than theirs, late arrivals compared.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+proc spread {entries} {
+  set early [lindex [lsort -real -index 1 $entries] 0 1]
+  set late [lindex [lsort -real -index 2 $entries] end 2]
+  set sum 0.0
+  foreach entry $entries { set sum [expr {$sum + [lindex $entry 2]}] }
+  list [llength $entries] $early $late [expr {$late - $early}] [expr {$sum / [llength $entries]}]
+}
+
+set block [ord::get_db_block]
+set late_of {}
+foreach clock {clk hclk} {
+  if {![dict exists $latencies $clock]} continue
+  set registers {}
+  set branches {}
+  foreach entry [dict get $latencies $clock] {
+    lassign $entry name early late
+    dict set late_of $name $late
+    lassign [dict get $sink_pins $name] inst pin_name
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend registers $entry
+    set gate [gate_above [$inst findITerm $pin_name]]
+    dict lappend branches [expr {$gate eq "" ? "ungated" : $gate}] $entry
+  }
+  lassign [spread $registers] count early late skew mean
+  puts [format "%s %s registers %d insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" $clock $corner $count $early $late $skew]
+  set gated_means {}
+  set widest {0 ""}
+  dict for {gate entries} $branches {
+    lassign [spread $entries] count early late skew mean
+    puts [format "branch %s %s %s registers %d min_ps %.1f max_ps %.1f spread_ps %.1f mean_late_ps %.1f" $clock $corner $gate $count $early $late $skew $mean]
+    if {$gate ne "ungated"} { lappend gated_means [list $gate $mean] }
+    if {$skew > [lindex $widest 0]} { set widest [list $skew $gate] }
+  }
+  if {[llength $gated_means]} {
+    set gated_means [lsort -real -index 1 $gated_means]
+    puts [format "%s %s gated_branches %d mean_late_ps %.1f to %.1f widest_spread_ps %.1f %s" $clock $corner \
+      [llength $gated_means] [lindex $gated_means 0 1] [lindex $gated_means end 1] {*}$widest]
+  }
+  if {[dict exists $branches ungated]} {
+    lassign [spread [dict get $branches ungated]] count early late skew mean
+    puts [format "%s %s ungated_registers %d min_ps %.1f max_ps %.1f mean_late_ps %.1f" $clock $corner $count $early $late $mean]
+  }
+}
+
+set leads {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {![$master isBlock]} continue
+    foreach cell [get_cells -hierarchical -filter "ref_name == [$master getName]" *] {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      set clock_pins {}
+      set data_pins {}
+      foreach pin $inputs {
+        set port [$pin liberty_port]
+        if {$port ne "NULL" && [get_property $port is_clock]} { lappend clock_pins $pin } else { lappend data_pins $pin }
+      }
+      set drivers {}
+      foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+        set name [get_full_name $start]
+        set clock_pin "[file dirname $name]/CLK"
+        if {[dict exists $late_of $clock_pin]} { lappend drivers [dict get $late_of $clock_pin] }
+      }
+      if {![llength $drivers]} continue
+      set sum 0.0
+      foreach late $drivers { set sum [expr {$sum + $late}] }
+      set mean [expr {$sum / [llength $drivers]}]
+      foreach pin $clock_pins {
+        set name [get_full_name $pin]
+        if {![dict exists $late_of $name]} continue
+        set lead [expr {$mean - [dict get $late_of $name]}]
+        lappend leads $lead
+        puts [format "macro %s %s late_ps %.1f drivers %d drivers_mean_late_ps %.1f lead_ps %.1f" $corner $name \
+          [dict get $late_of $name] [llength $drivers] $mean $lead]
+      }
+    }
+  }
+}
+if {[llength $leads]} {
+  set leads [lsort -real $leads]
+  puts [format "clk %s macro_lead_ps %.1f to %.1f over %d clock pins" $corner [lindex $leads 0] [lindex $leads end] [llength $leads]]
+} else {
+  puts "FAIL clock_report $corner no macro clock pin with driving registers"
+  incr failures
 }
 
 if {$failures} {
