@@ -3,6 +3,8 @@ Coffeeberry projector slice: design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Rows S1 to S4 come from a second review of the plan, and rows D1 and D2 record changes that the specification made to the plan's stall rules. Every bench run named below passes at commit 4c1b5d1 in the whole sign-off run (bench, 16 of 16 items). The four-state reset simulation of R6 passes (``make reset-check``), and so does the floorplan check of R9 on the placed and on the routed block (``make check-floorplan``, ``make check-routed``). For R10 the sign-off grid and ir checks pass on the routed block (1.98% on VDD, 1.89% on VSS, against 3%), and so does our corridor check on its supply and signal shapes (``runs/power_grid.rst``).
 
+Rows F1 to F6 come from a review of the final revision's specification (Coffeeberry projector slice: plan, Final revision), made before its RTL. The runs named in them belong to the final revision and are planned, so none of them is part of the base's sign-off.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -97,3 +99,33 @@ The plan was reviewed against the requirements before design work, by working co
      - The plan stalls forward projection below dv = 0.5, where three lanes share a row.
      - The header sets 1, 2, 4 or 8 passes per column, with lane l in pass l mod k. A third lane on one row in a pass is counted in ERR_STEP.
      - bench run ``forward_steps`` (dv = 0.3 in two passes)
+   * - F1
+     - high
+     - The final netlist of about 122,300 cells is 11% above the single-level sign-off capacity of about 110,000, so the whole sign-off may run out of memory on the machine.
+     - None: function kept. ``LANES`` stays 4 and the final revision keeps all of its function, because neither is cut to fit the sign-off. The run's memory and time are recorded, and a run that cannot complete is recorded with what stopped it and listed as open.
+     - whole sign-off run of the final revision, with its peak memory and time in the run record
+   * - F2
+     - high
+     - The table lookup runs from geometry's stage-5 registers through the select into the lanes, about 205 um away, and arrives at 609.5 ps against 618.4 ps at SS in a speed build and fails by about 80 ps in an area build.
+     - The crossing has its own stage. Geometry forms the clamped indices in stage 5, the lane registers them at 6 and selects the entries in stage 6. The single product for G gives the stage back, so no base row moves, B stays 4, the interval 1,040 cycles and the switch latency 5 and 6.
+     - setup at SS in the final revision's synthesis and whole sign-off, bench run ``aperture_workload`` (weighted, FIGURE viewset_cycles and switch_cycles)
+   * - F3
+     - medium
+     - A flat table of 128 gives G = 128 or 129 with the row phase, because g0 and g1 are rounded apart, and no table reaches the base's G = 256.
+     - G = (256 a0 + fv (a1 - a0) + 128) >> 8 in one product, g1 kept. The entries are 9-bit weights with code 255 read as 256, and aperture = 0 forces both to 256. A flat table gives G = a for every fv, and 256 gives the base's weights exactly.
+     - bench runs ``aperture_weights`` (weighting on and off, weights 0 and 255, flat tables, every fv), ``aperture_index`` (entries 0 and 31 and rows beyond them), and the base runs with aperture = 0 against the base results
+   * - F4
+     - medium
+     - hresetn asserted in the cycles after a transfer start could change a held image that resets while the core takes it, and a req toggle at the edge where the fabric's alive flag rises could stall the handshake.
+     - The held image has no reset and changes only at a transfer start, as in the base RTL. The first transfer after release starts at the third or fourth hclk edge after the first that samples hresetn high, once the core's echo of the alive flag is back. The conflict rows give the outcomes.
+     - bench run ``aperture_resets`` (each reset alone and both with a table loaded, hresetn asserted and released in each hclk cycle of a transfer with a table loaded, an access in the first cycle after each reset)
+   * - F5
+     - low
+     - The table copies are counted as 1,480 cells, but with no enable flop and an inverter on every QN flop they come to about 2,490.
+     - The copies are clock-gated behind clock_gate and recounted. The estimate is about 122,300 cells (9.5% added) at about 55.2% utilisation.
+     - cell count by unit of the final revision's synthesis (``make cell-count``)
+   * - F6
+     - low
+     - The cycle in which a set samples enable is not defined, so the host's 10-hclk rule and its margin cannot be derived or checked.
+     - A set samples enable in its start cycle, six cycles before its first column in backprojection and three in forward projection, and takes the received copy ten cycles after its start. The 10-hclk rule then has 3 clk cycles of margin, and 8 with the write's own crossing.
+     - bench run ``aperture_conflicts`` (a table write and an enable change during a running backprojection set, a table written 10 hclk cycles after a clear)

@@ -270,6 +270,16 @@ Conflicts and order
      - A consistent copy from the last handshake is returned.
    * - Write to a reserved APERTURE address
      - Ignored; the read returns zero.
+   * - Write to an APERTURE entry or to CTRL.aperture while a view set runs (final revision)
+     - The set in flight keeps the table and bit that it took. The write reaches the core within 6 ``hclk`` cycles of its data phase. Every set whose first column issues 6 ``hclk`` cycles or more after the end of the data phase uses it, and no set whose first column issued by then does. A set never mixes two tables or two settings of the bit, but writes that span the cycle in which a set takes the table can give that set part of a new table. To give a set the whole of a new table, the host clears ``enable``, ends the data phase of the first table write 10 ``hclk`` cycles or more after that of the clear, and then sets ``enable`` again.
+   * - Write to an APERTURE entry or to CTRL during ``rst_n`` alone (final revision)
+     - The write completes with OKAY, is kept in the slave and reads back. The core takes the whole image, table and bit included, in the first transfer after release, and no view set starts before it, because ``enable`` arrives in the same image.
+   * - ``hresetn`` alone with a table loaded (final revision)
+     - The entries and ``aperture`` return to 0 and read as 0. The image of a transfer in flight is not reset, so in whichever ``hclk`` cycle of the transfer ``hresetn`` is asserted the core takes only that whole image, never old entries mixed with reset values. The core keeps its copy until the first transfer after release, which starts at the third or fourth ``hclk`` edge after the first edge that samples ``hresetn`` high (one edge later when a synchroniser resolves late). The set in flight and any set that starts before then use the old table and bit. That transfer brings the reset image (entries 0, ``aperture`` 0, ``enable`` 0) with every write whose data phase ended before it, and the host loads the table again.
+   * - Both resets (final revision)
+     - The slave is at its reset values and the core takes the reset image in the first transfer after both releases, in either order. No view set uses the old table.
+   * - Access to an APERTURE entry or to CTRL in the first ``hclk`` cycle after a reset is released (final revision)
+     - It is taken. A read returns the slave's value, which is 0 after ``hresetn`` and the kept value after ``rst_n`` alone. A write reaches the core with the first transfer after the restart, because that transfer starts at a later ``hclk`` edge than the one that ends the write's data phase.
 
 Resets
 ------
@@ -290,3 +300,57 @@ Each reset may be asserted alone or with the other, in any cycle. Minimum length
      - As ``rst_n``, with the registers at their reset values.
 
 During ``hresetn`` the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero.
+
+Final revision
+--------------
+
+The final revision adds aperture weighting to backprojection. Its arithmetic, table index and timing are in the plan (Coffeeberry projector slice: plan, Final revision). Ports and frames are those of the base revision. The final revision gives meaning to one reserved header field and to the reserved registers below, and the rest of this note holds for both revisions.
+
+The field ``aperture_origin`` takes bits 127:120 of the ``v0`` coefficient set of each position (set ``3p + 1``). It is a signed 8-bit integer, the aperture table index of window row 0 at that position. Forward projection ignores it, and the base revision ignores it in both directions.
+
+.. list-table:: ``aperture_origin`` in the header (final revision only)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - position
+     - beat
+     - bits
+   * - 0
+     - 1
+     - 255:248
+   * - 1
+     - 3
+     - 127:120
+   * - 2
+     - 4
+     - 255:248
+   * - 3
+     - 6
+     - 127:120
+
+.. list-table:: Registers changed by the final revision (final revision only)
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x434202nn
+     - bits 7:0 hold ``LANES``
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bits 1:0 as in the base revision. Bit 2 ``aperture``: 1 scales the backprojection row weights by the APERTURE table, 0 gives the base revision's sums. Read back as written. Bits 31:3 read as zero
+   * - 0x100 + 4k (k = 0 to 31)
+     - APERTURE[k]
+     - RW
+     - 0
+     - bits 7:0 hold table entry ``k``, read back as written. Codes 0 to 254 weigh value / 256 and code 255 weighs 1. Bits 31:8 read as zero and ignore writes
+
+These rows replace the base rows at the same offsets. The addresses 0x100 to 0x17C are no longer reserved, and the conflict row for a reserved APERTURE address holds for the base revision only. A read returns the slave's copy, the last value written, whether or not a view set has used it yet. The table and the bit reach the core with the control image, as a CTRL write does. A view set samples ``enable`` in the ``clk`` cycle in which it starts, six cycles before the issue of its first column in backprojection. It takes the table and the bit once, as the core holds them ten cycles after its start (four after the first column), and uses them to its end. The plan gives these cycles in its pipeline table (Coffeeberry projector slice: plan, Final revision).

@@ -145,6 +145,8 @@ A view set issues ``4 x 256`` columns. The steady-state interval between view-se
 
 The targets are at most 1,100 cycles for the view-set interval and at most 8 cycles for the switch latency.
 
+The row step is ``dv = D p / (rho h)``, with plane pitch ``p``, detector row pitch ``h``, source-to-detector distance ``D`` and ``rho`` the in-plane distance from the source to the voxel. The testbench scanner has ``D`` = 1,085.6 mm, a source radius of 595 mm, ``h`` = 1.095 mm and ``p`` = 0.5 mm, and its tiles reach 93.5 mm from the axis. Over that field of view ``dv`` runs from 0.720 on the side away from the source to 0.988 on the side near it, and one pass is enough. ``dv`` drops below 0.5 somewhere in the field of view once the plane pitch is under 0.347 mm, and everywhere under 0.253 mm. Below 0.347 mm the host must ask for two passes, and the interval becomes 2,054 cycles, 1.87 times the specification's target. The testbench measures 2,054 cycles at 0.25 mm planes (run ``forward_steps``, FIGURE ``viewset_cycles_two_pass``), and PERF_VIEWSET reads the same. With ``LANES`` = 4 a pass holds only two lanes, so two passes also serve every smaller pitch. Result frames of successive views can start one cycle early or late on m_view, because the unload reads give way to the fetches of the running set.
+
 Performance counters
 --------------------
 
@@ -157,6 +159,8 @@ Clocks and resets
 
 ``hclk`` drives only ``ahb_regs``. The register image crosses to ``clk`` by a toggle handshake through two-flop synchronisers with the data held (a qualified crossing): the hclk side toggles ``req`` with the control image held, the clk side takes the image, copies its status words into a held image and toggles ``ack``, and the hclk side copies the status on ``ack``. The hclk side starts the next transfer at once, so the image is refreshed continuously, and it changes the held image only after the acknowledge.
 
+The tree of ``clk`` enters at the south centre and is built over the registers and clock gates, with copies of the gates near their registers. The macro clock pins are taken off the net for the build and hung on the tree afterwards: each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, through a buffer of its own beside that tree buffer. Its clock then arrives 0 to 16 ps before the registers that drive its inputs at SS, which covers most of the 50 ps of hold that the macro pins ask for. ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro.
+
 - ``rst_n`` is released through ``reset_sync`` on ``clk``, and control registers use the synchronised reset synchronously. Only ``reset_sync`` has asynchronous-clear flops, outside the scan chains. Data registers have no reset.
 - ``hresetn`` is used directly by ``ahb_regs`` as a synchronous reset, so a transfer in the first cycle after release is taken.
 - Neither reset acts in the other domain as a reset. Each side publishes an ``alive`` flag, which crosses through a synchroniser. While the core's flag is low the hclk side holds ``req`` at 0 and marks the status stale. While the fabric's flag is low the clk side holds ``ack`` at 0 and follows ``req`` without taking it. The first transfer after either reset therefore carries the whole image.
@@ -165,7 +169,7 @@ Clocks and resets
 Scan
 ----
 
-Sixteen chains, each within one clock domain, are stitched by location after global placement. Chains 0 to 14 hold the clk flops (1,826 or 1,827 each at commit 4c1b5d1) and chain 15 the 301 hclk flops. No chain ends on the first stage of a synchroniser, and the reset synchronisers stay out of the chains. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0. The scan ports are given 333 ps each way (1 ns for chain 15) in ``func`` and 3 ns in ``shift``.
+Sixteen chains, each within one clock domain, are stitched by location after global placement and stitched again after the clock tree, so that a shift link stays inside one leaf group of the tree wherever the chain lengths allow (1,137 of 27,682 links cross a group at the flow of this revision). A link inside a leaf group has almost no skew and needs no hold buffer. Chains 0 to 14 hold the clk flops (1,826 or 1,827 each at commit 4c1b5d1) and chain 15 the 301 hclk flops. No chain ends on the first stage of a synchroniser, and the reset synchronisers stay out of the chains. The ASAP7 scan flop has only QN, so chains invert. ``scan_en`` gets a buffer tree. In mode ``shift`` both clocks run at 10 ns and ``scan_en`` is held at 1 by case analysis, in ``func`` at 0. The scan ports get 100 ps each way in ``func``, where they carry no data and the budget only keeps them timed, and 3 ns in ``shift``, where the tester's pads and the chip's wiring take that much of the 10 ns period. The functional ports keep their functional budgets (330 ps, 270 ps and 0.9 ns) in ``shift``.
 
 Size
 ----
@@ -215,6 +219,8 @@ The outline follows from the base netlist: standard cells counted as the scan fl
 - A row bank draws its current at its middle, and a bank under a corridor is fed sideways on M6 from the corridor's edges. In a band of 16 um around the middle of the bank row the M6 straps stand at 0.9 um.
 - Four M7 routing blockages run the full die height and add up to one third of the core width. They are placed where a global route without them shows the least vertical demand (``make corridors``). No supply shape, via or signal wire lies in them, so the supply crosses them on M6.
 
+We give the placer no region. In the routed block of the flow at commit 7ef33f5 (``make unit-picture``, picture ``doc/units.png``) the lanes fill the south of the core west of the tile buffers, with the crossbar among them, and geometry lies in the north-east below row banks 12 to 15, about 110 um east and 95 um north of the lanes it feeds. The merge accumulators form one band 40 to 70 um below the bank row over the western half of the core. Only merges 2, 6 and 7 lie within 10 um of their own bank in x, and merges 8 to 15 sit 39 to 165 um west of theirs (merge 12 at x = 32 um, its bank at 197 um), with the wrapper cells of their banks pulled west as well. The view units and slices lie along and below the bank row by the view pins, the tile units and slices beside the tile buffers and the east edge, the AHB-Lite slave, register crossing and counters in the south-west corner by their pins, and the sequencer beside the merge tracker between geometry and the merge band. We tried regions that hold merge ``b``, with and without bank ``b``'s wrapper, to a column under bank ``b``, and one that holds geometry to the west edge (run record: Placement by unit and placement guides). The columns made placement repair end at -623 ps and -322 ps against +9.1 ps without them, and the geometry region at -5.8 ps. The one-cycle paths run between the lanes, the crossbar, the merges and the wrappers' registers, while the macro side of each wrapper is registered at both ends and keeps 120 ps or more of setup slack, so the placer keeps the merges beside the lanes and spends the distance on the macro paths. The flow therefore gives no unit a placement guide.
+
 RTL freeze
 ----------
 
@@ -224,3 +230,152 @@ Final revision
 --------------
 
 Aperture weighting in backprojection: each lane scales its row weights by an 8-bit weight from a 32-entry table indexed by detector-row offset, written over AHB-Lite at APERTURE[0..31] and enabled by a CTRL bit. The base revision reserves these addresses and has the same ports. The final revision is an RTL patch built on the base outline, macro placement and pin placement.
+
+In the final revision the reserved addresses hold the table, CTRL bit 2 (``aperture``) switches the weighting on, and a reserved byte of the header gives each position's place on the table. ID reads 0x434202nn, so software can tell the revisions apart without probing the table. Ports, frames and every other register are the base revision's. The registers, the header field and the outcome of each conflict are in the interface note (Coffeeberry projector slice: interface, Final revision).
+
+Weighted interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the base, the four sample weights of a lane add up to ``256 - fv`` on row ``r`` and to ``fv`` on row ``r + 1``. The weighting scales these row weights by the table entries of the two rows, ``a0`` for row ``r`` and ``a1`` for row ``r + 1``, so the lane's total weight becomes the two entries interpolated at ``fv``. An entry is used as a 9-bit weight ``a`` (weight ``a / 256``). Codes 0 to 254 are taken as they are and code 255 is read as 256, so a table can reach unity. With ``aperture`` = 0 both weights are 256. The channel weights are then formed again from the row weights, so each row keeps its own split between channels ``c`` and ``c + 1``::
+
+    G  = (256 * a0 + fv * (a1 - a0) + 128) >> 8      rows r and r + 1
+    g1 = (fv * a1 + 128) >> 8                        row r + 1
+    U  = (fu * G + 128) >> 8
+    W  = (fu * g1 + 128) >> 8
+    value = G * s00 + U * d1 + g1 * d2 + W * d3
+    sum   = sum + value
+
+``s00``, ``d1``, ``d2`` and ``d3`` are those of Interpolation and splitting, and the sum is taken modulo 2^32 as there. ``G`` is one product of ``fv`` (8 bits, unsigned) and ``a1 - a0`` (10 bits, signed, -256 to 256), added to ``256 * a0 + 128``. That sum equals ``(256 - fv) * a0 + fv * a1 + 128``, so it is never negative and at most 65,664 (17 bits), and ``G`` is 0 to 256. The other three weights are exact 8 x 9 or 8 x 8 bit products plus 128, at most 65,408, and are bits 15:8 of it. g1 is at most 255, U at most 255 and W at most 254, so all three fit 8 bits. Every rounding is half up.
+
+Row ``r + 1`` receives exactly g1 and row ``r`` receives ``G - g1``, which is never negative because the sum behind ``G`` exceeds that behind g1 by ``(256 - fv) * a0`` before the same shift. Samples ``s00`` and ``s01`` carry ``G - U - g1 + W`` and ``U - W``, and ``s10`` and ``s11`` carry ``g1 - W`` and ``W``. The two row weights therefore add up to ``G``, the table weight interpolated between the rows and rounded once. Up to that rounding, row ``r`` takes ``(256 - fv) * a0 / 256`` and row ``r + 1`` takes ``fv * a1 / 256``, so each sample is scaled by the entry of its own detector row. A column whose rows are flat along the channel (``s01 = s00``, ``s11 = s10``) gives exactly ``(G - g1) * s00 + g1 * s10``.
+
+- Where ``a0 = a1 = a``, as in a flat table or on two rows clamped to one end entry, the product is 0 and ``G = (256 * a + 128) >> 8 = a`` for every fv. A constant table is then a constant gain of ``a / 256``, with no banding along the row phase.
+- With ``a0 = a1 = 256`` (``aperture`` = 0, or code 255 in both entries) the lane takes ``G`` = 256, ``g1 = fv``, ``U = fu`` and ``W = w11``, and row ``r`` receives ``256 - fv``. Every sum is then the base revision's, bit for bit. The base weights are thus the same datapath with both weights forced to 256, and no bypass is needed.
+- Forward projection reads neither the table nor the bit. Its weights, splits and bins are the base revision's, bit for bit, whatever the table holds. With ``aperture`` = 1 the two directions are no longer exact transposes.
+
+Table index
+~~~~~~~~~~~
+
+The slice counts rows from the window corner, and the host's fit chooses the corner row per position (``floor(min v0)``). The host therefore gives each position's place on the table in ``aperture_origin``, a signed 8-bit field in bits 127:120 of the position's ``v0`` coefficient set, which the base revision ignores. It is the table index of window row 0. Entry ``k`` belongs to detector row ``centre_row - 16 + k`` for a centre row that the host chooses, and with the window's corner at detector row ``corner_row``::
+
+    aperture_origin = corner_row - centre_row + 16
+
+Lane row ``r`` takes::
+
+    k0 = min(max(aperture_origin + r, 0), 31)        a0 = APERTURE[k0]
+    k1 = min(max(aperture_origin + r + 1, 0), 31)    a1 = APERTURE[k1]
+
+The sums are formed in 9 bits and never wrap, and ``a0`` and ``a1`` are the 9-bit weights of the two entries. Only lane-columns inside the window use the weights, so ``r`` is 0 to 14 wherever a result is kept.
+
+- Rows beyond the table take the end entry, entry 0 below and entry 31 above. We clamp rather than give such rows a zero weight because clamping leaves the choice to the host. A profile that has flattened at its ends keeps its end value, and a hard cut-off is a zero written in the end entry.
+- The offset is not folded about the centre row. The table then covers 32 rows rather than 64, but it can hold a profile that is not symmetric, and the approved profile is not tied to that assumption.
+- The field travels with the other coefficients through the shadow and active geometry tables, and changes only with the view set. The geometry selects it with the position in the issue cycle and delays it to stage 5, beside the lane rows, where it forms ``k0`` and ``k1`` of every lane.
+
+Lane and pipeline
+~~~~~~~~~~~~~~~~~
+
+In backprojection the lane's three multipliers take ``U``, ``g1`` and ``W`` in place of ``fu``, ``fv`` and ``w11``. All three fit the existing 8-bit weight inputs, and the operands are the differences as before. The term ``G * s00``, a shift in the base, needs a fourth multiplier in each lane, 16 x 9 bits, signed by unsigned, with a 24-bit signed result. It is built in two stages like the other three. Its product arrives with theirs, and the sum stage adds four products instead of three products and a shifted sample.
+
+The crossing from geometry into the lanes has a stage of its own. In the base placement geometry lies about 110 um east and 95 um north of the lanes, about 205 um of route. A lookup that ran from geometry's stage-5 registers through the add, the clamp and the 32-entry select into the lanes' stage-6 registers would arrive at 609.5 ps against 618.4 ps at SS in a netlist built for speed, with ideal clocks and a straight route, and would fail by about 80 ps in one built for area. Stage 5 therefore holds only the two 9-bit index sums and their clamps, formed in geometry from ``aperture_origin`` and ``r_l``, ahead of the route. That is less logic than the base's corner-weight product, which starts from the same geometry registers and ends in the same lane stage.
+
+The lane registers ``k0`` and ``k1`` at 6. In stage 6 it selects both entries from the active table copy, which is placed beside the lanes, maps code 255 to 256, forces both weights to 256 when the set's bit is 0 and forms ``a1 - a0``, so that no stage holds a subtraction ahead of a product. Stage 7 forms ``G`` and g1, and stage 8 forms ``U`` and ``W``. A 9 x 8 bit product with its rounding takes about 494 ps at SS, and the 8 x 10 bit product for ``G`` adds one row of partial products to that, so each weight product fits one stage of the 666 ps clock.
+
+.. list-table:: Rows added by the final revision (op issued in cycle 0)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - event
+     - backprojection
+     - forward
+   * - view set started, ``enable`` sampled (set's first column in cycle 0)
+     - -6
+     - -3
+   * - active table copy and bit loaded from the received copy (set's first column in cycle 0)
+     - 4
+     - 3
+   * - ``aperture_origin`` of the op's position registered, ``k0`` and ``k1`` formed
+     - 5
+     - 5
+   * - ``k0``, ``k1`` registered in the lane
+     - 6
+     -
+   * - weights ``a0``, ``a1`` (set's bit applied) and ``a1 - a0`` registered
+     - 7
+     -
+   * - ``G``, ``g1`` registered
+     - 8
+     -
+   * - ``U``, ``W`` and the inputs of the four multipliers registered
+     - 9
+     -
+   * - four products registered
+     - 11
+     -
+   * - value registered
+     - 12
+     -
+
+No row of the base table moves. The weight chain ends in stage 9, where the base registers its multiplier inputs, because the single product for ``G`` takes one stage where ``g0``, ``g1`` and their sum would take two, and so gives back the stage of the crossing. The lane's delays of ``fv`` past stage 7, of ``w11`` and of ``s00`` go, and neither ``s00`` nor the differences need a further delay. The old-sum read stays at cycle 9, the new-sum write at cycle 13 and ``set_done`` at 14. ``B`` therefore stays 4, and the backprojection interval stays ``4 x (256 + 4)`` = 1,040 cycles with the weighting on or off. The row-bank read address is still at the pins in cycle 5 (6 in forward projection), so the switch latency stays 5 and 6 cycles and PERF_SWITCH still reads 6. Both figures stay within the specification's limits of 1,100 and 8 cycles.
+
+Table crossing
+~~~~~~~~~~~~~~
+
+The table and the bit travel in the existing control image. ``ahb_regs`` keeps the 32 entries and CTRL bit 2 in its register file, and its held image grows from 2 to 259 bits. ``core_regs`` takes the 257 new bits with the rest of the image into a received copy. No synchroniser is added, because the new bits are qualified by the same ``req`` toggle. The received copy is placed beside the slave so that all 259 bits meet the crossing's bound of one clk period, and the sign-off configuration lists them as part of the held image. A write therefore reaches the core as a CTRL write does, within 6 hclk cycles (18 clk cycles) of its data phase.
+
+The held image has no reset, as in the base. All 259 bits are loaded from the slave's registers only at a transfer start, the hclk edge that toggles ``req``, and ``hresetn`` blocks that load. The image of a transfer therefore stays fixed until the clk side has taken it, in whichever hclk cycle of the transfer ``hresetn`` is asserted. The core takes that whole image, and takes it again on the fall of ``req`` that the reset causes if it sees that fall before ``core_alive`` drops. It never takes old entries mixed with reset values. A write is carried by the first transfer that starts after the end of its data phase.
+
+The handshake restarts as in the base, and the final revision leaves it as it is. Let E0 be the first hclk edge that samples ``hresetn`` high. ``h_alive`` rises at E0, and the clk side echoes it in ``core_alive`` three or four clk edges later (two synchroniser stages and one register), at most 2.67 ns after E0. ``ahb_regs`` holds ``req`` at 0 until its own synchroniser brings that echo back, so the first transfer starts at E3 or E4, or one edge later when a synchroniser resolves late. ``req`` therefore never moves at the edge where the fabric's flag rises. The clk side has followed ``req`` at 0 with ``core_alive`` high for at least five clk cycles by then, so it takes the first toggle and the handshake cannot stall. The first transfer carries the reset values and every write whose data phase ended before it, which includes an access in the first hclk cycle after release. After ``rst_n`` alone, ``core_alive`` rises three or four clk edges after the release (``reset_sync`` and the register), and the first transfer starts at the third or fourth hclk edge after that, or one edge later when its synchroniser resolves late.
+
+A set starts in the clk cycle in which the sequencer's start condition holds, and it samples ``enable`` in that cycle. In backprojection its first column issues six cycles later, in cycle 0 of the table above. Back to back, the previous set's last op issues in cycle -5, and cycles -4 to -1 are the four idle cycles. The set cannot take the received copy at its start, because that last op reads the table in stage 6, in cycle 1. The datapath keeps an active copy of the 257 bits instead, loaded at the end of cycle 4, when the set's first op is at stage 4 (``table_swap`` delayed by four cycles). The previous set's last op is then at stage 9, three stages past its read, and the set's first column reads the copy in cycle 6. Every op of the set reads the copy in stage 6 and registers the bit with its weights, so a set never mixes two tables or two settings of the bit. In forward projection the first column issues three cycles after the start, the preload op in cycle -1 carries the swap and the copy is loaded at the end of cycle 3, but nothing reads it.
+
+The active copy takes the received copy as it stands in cycle 4, ten cycles after the start, which holds every update made by the end of cycle 3. A host that must give the next set the whole of a new table clears CTRL.enable, writes the table with the first data phase ending 10 hclk cycles (30 clk cycles) or more after that of the clear, and then sets enable again. The rule follows from the start cycle. The clear reaches the core's ``enable`` within 18 clk cycles of its data phase, so the last set that can start with ``enable`` = 1 starts within 18 clk cycles of it and takes only the updates made within 27. A table write 30 clk cycles after the clear leaves 3 clk cycles of margin even if it reached the received copy at once. It cannot, because the held image takes it at the next transfer start, at least one hclk cycle after its data phase, and the synchroniser adds two clk cycles, so the margin is 8 clk cycles.
+
+- The entries and ``aperture`` reset to 0 with ``hresetn``. A read after a reset then returns 0 in both revisions, and a table switched on without being loaded adds nothing to the sums, which the host sees at once.
+- The core copies are data registers with no reset, except the received bit, which ``rst_n`` clears with ``enable``. No set starts after ``rst_n`` before the first transfer, since ``enable`` arrives in the same image, and a copy is never used before it is loaded.
+- Every copy is clock-gated behind ``clock_gate``, because ASAP7 has no flop with an enable. Each entry and the bit have a gate of their own, enabled by a write or by ``hresetn``. The held image is gated by the transfer start alone and never by the reset, since it must stay fixed through ``hresetn``. The received copy is gated by the take, and the received bit stays ungated beside ``enable`` so that ``rst_n`` clears it. The active copy is gated by the delayed ``table_swap`` or by ``rst_n``, as the active geometry table is.
+
+The crossing adds 1,038 registers, 520 on hclk (the entries and the bit, the held image, and the entry index and write flag of the data phase) and 518 on clk (the received and active copies and the swap delay). The hclk scan chain grows from 301 to 821 flops, and with the lanes and geometry each clk chain grows by about 65.
+
+Cell estimate
+~~~~~~~~~~~~~
+
+The estimate scales the base's 32 x 8 bit multiplier (about 940 cells with its 120 registers) by the number of partial-product bits, and counts about 200 cells for a 32-entry select of 8 bits. A lane gains about 1,920 cells: 650 for the sample multiplier, 425 for its two selects with the code-255 map and the bit, 420 for ``G`` and ``g1``, 390 for ``U``, ``W`` and ``a1 - a0``, and 35 for the index registers and the registers left after the removed delays. Geometry forms the index sums and clamps of every lane, about 50 cells a lane.
+
+ASAP7 has no flop with an enable, and synthesis puts an inverter on every flop that has only QN, so the table copies are counted as synthesized. A 257-bit copy comes to 558 cells behind clock gates (257 flops, 257 inverters and 43 gates) and to 774 without them. The entries with their read select come to 796 cells (1,019 without gates). The entries, the held image, the received copy and the active copy add up to about 2,490 cells.
+
+.. list-table:: Cells by unit, ``LANES`` = 4, estimate for the final revision
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - unit
+     - base (commit 4c1b5d1)
+     - added
+     - final
+   * - lanes with their multipliers (4)
+     - 20,515
+     - 7,680
+     - 28,195
+   * - geometry (origin in both tables, delay to stage 5, index sums and clamps)
+     - 13,323
+     - 400
+     - 13,723
+   * - datapath pipeline and crossbar (active copy, swap delay)
+     - 7,359
+     - 560
+     - 7,919
+   * - AHB-Lite slave and register crossing (entries, read select, held image, received copy)
+     - 1,588
+     - 1,930
+     - 3,518
+   * - other units
+     - 68,966
+     -
+     - 68,966
+   * - total
+     - 111,751
+     - 10,570
+     - 122,321
+
+The final revision adds 9.5% to the base, above the specification's estimate of 8% mainly because of the table copies, and about 1,500 registers (1,038 for the crossing, about 330 in the lanes and 104 in geometry). The block comes to about 122,300 cells and 29,200 registers. That is 11% above the single-level sign-off capacity of about 110,000 cells, where the base is 1.6% above it. The standard cells fill about 55.2% of the fixed core instead of 52.0%, which the base outline and pins allow. Synthesis of the patch replaces these estimates before layout.
+
+We keep ``LANES`` = 4 and all of the final revision's function at this size, and cut neither to fit the sign-off capacity. The whole sign-off of the final revision runs as the base's did, and its peak memory and its time are watched and given in its run record. The base took about 60 minutes with four cores, and the larger block can take longer and come close to the machine's 48 GiB. A run that cannot complete is recorded with what stopped it (the step, and the memory and time it had reached) and is listed as an open item.
