@@ -55,9 +55,9 @@ proc driver_of {net} {
 # through a strong buffer of its own, so its clock skips a stage of the tree and arrives about
 # one leaf stage ahead of the registers around it. Its data pins need 50 ps of hold, which the
 # registers that drive them then mostly cover, and their setup slack (at least 149 ps on the
-# routed block of commit 7ef33f5) pays for the lead. The buffer stands beside that tree buffer
-# and drives the long wire to the pins, since beside the pins its input wire loaded the tree
-# net. Both bank pins stand within a micron and share one buffer.
+# routed block of commit 7ef33f5) pays for the lead. The buffer stands beside that tree buffer,
+# so the tree net sees only its input pin, and drives the wire to the pins itself. Both bank
+# pins stand within a micron and share one buffer.
 set macro_tap_levels 2
 set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set leaves_of {}

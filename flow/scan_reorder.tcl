@@ -38,6 +38,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   lappend heads $head
 
+  # The walk back from the port stops at a net with other loads, such as a buffer that the
+  # repair put on a flop's functional output: only the chain's own branch moves.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail $port
   set net [$port getNet]
@@ -47,6 +49,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} break
     if {![regexp {^BUF} [[$inst getMaster] getName]]} { error "scan_out\[$chain\] is driven through [$inst getName]" }
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$loads > 1} break
     set tail [$inst findITerm A]
     set net [$tail getNet]
   }
@@ -119,21 +123,30 @@ proc cross_links {chains} {
   return $count
 }
 
+# The SI pin that a net feeds, directly or through buffers.
+proc next_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+    set found [next_scan_input [[[$iterm getInst] findITerm Y] getNet]]
+    if {$found ne "NULL"} { return $found }
+  }
+  return NULL
+}
+
 # Present chains, from each head through SI and QN.
 proc present_chains {} {
   global block heads
   set chains {}
   foreach net $heads {
     set flops {}
-    while {$net ne "NULL"} {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-          lappend flops [[$iterm getInst] getName]
-          set next [[[$iterm getInst] findITerm QN] getNet]
-        }
-      }
-      set net $next
+    set pin [next_scan_input $net]
+    while {$pin ne "NULL" && [llength $flops] < 4000} {
+      lappend flops [[$pin getInst] getName]
+      set pin [next_scan_input [[[$pin getInst] findITerm QN] getNet]]
     }
     lappend chains $flops
   }
