@@ -7,7 +7,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-RTL_FILES ?= rtl/coffeeberry_pkg.sv $(filter-out rtl/coffeeberry_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/coffeeberry_pkg.sv $(filter-out $(RTL_DIR)/coffeeberry_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+DESIGN_JSON ?= design.json
+SIGNOFF_CONFIG ?= signoff/coffeeberry.toml
 SDC_FUNC := flow/coffeeberry_func.sdc
 SDC_SHIFT := flow/coffeeberry_shift.sdc
 
@@ -49,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan signoff-revision ci-base ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -162,16 +165,24 @@ check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 	done
 
 # The same check on the routed block, where the corridors must also be free of signal wires.
+# The final revision also compares its pins with the base's (BASE_PIN_LIST).
 check-routed: $(LAYOUT_DIR)/13_finish.odb
-	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) PIN_LIST=$(LAYOUT_DIR)/pins.txt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# One signal net gets an M7 segment inside a corridor, and the check must fail on it.
+# One signal net gets an M7 segment inside a corridor and one pin moves by a track, and the
+# check must fail on both, the pins compared with those of the undamaged block.
 check-routed-bad: $(LAYOUT_DIR)/13_finish.odb
 	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def BAD_DEF=$(LAYOUT_DIR)/routed_bad.def \
 	  openroad -no_splash -exit tests/cases/routed_bad/damage.tcl > $(LAYOUT_DIR)/routed_bad.log 2>&1
-	! DEF=$(LAYOUT_DIR)/routed_bad.def NETLIST=$(NETLIST) \
+	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) PIN_LIST=$(LAYOUT_DIR)/pins_undamaged.txt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_routed_undamaged.log 2>&1
+	! DEF=$(LAYOUT_DIR)/routed_bad.def NETLIST=$(NETLIST) BASE_PIN_LIST=$(LAYOUT_DIR)/pins_undamaged.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_routed_bad.log 2>&1
-	grep "^FAIL corridor_wires" $(LAYOUT_DIR)/check_routed_bad.log
+	grep -E "^FAIL (corridor_wires|pins_as_base)" $(LAYOUT_DIR)/check_routed_bad.log
+	for name in corridor_wires pins_as_base; do \
+	  grep -q "^FAIL $$name" $(LAYOUT_DIR)/check_routed_bad.log || { echo "not detected: $$name"; exit 1; }; \
+	done
 
 # CLOCK REPORT
 # Skew and insertion delay of both clocks at each corner, from the routed and extracted block.
@@ -184,7 +195,7 @@ clock-report: $(LAYOUT_DIR)/13_finish.odb
 	cat $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_fast.txt
 
 early: $(LAYOUT_DIR)/8_place.odb
-	signoff run signoff/coffeeberry.toml --early $(LAYOUT_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -219,16 +230,20 @@ unit-picture:
 
 # VERIFICATION
 # The vectors are generated files: a rebuild must give the committed ones.
+CASES_DIR ?= tests/cases
 vectors-check:
-	python3 model/make_cases.py
-	git diff --exit-code --stat -- tests/cases
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	python3 $(dir $(DESIGN_JSON))model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
+	diff -r -q -x README.rst -x floorplan_bad -x routed_bad $(BUILD)/cases $(CASES_DIR)
 
 bench-signoff:
-	signoff run signoff/coffeeberry.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_bench
 
 # Negative slack or router violations of the routed block fail unless signoff/pending lists
-# them under flow_setup_slack, flow_hold_slack or flow_router_drc.
+# them under flow_setup_slack, flow_hold_slack or flow_router_drc (flow_final_... for the final revision).
 PENDING ?= signoff/pending
+PENDING_KEY ?= flow
 flow-slack: $(LAYOUT_DIR)/13_finish.odb
 	@setup=$$(grep -h "^worst slack max" $(LAYOUT_DIR)/13_finish.log | awk '{print $$NF}'); \
 	  hold=$$(grep -h "^worst slack min" $(LAYOUT_DIR)/13_finish.log | awk '{print $$NF}'); \
@@ -236,9 +251,9 @@ flow-slack: $(LAYOUT_DIR)/13_finish.odb
 	  test -n "$$setup" -a -n "$$hold" -a -n "$$drc" || { echo "a figure is missing from the route or finish log"; exit 1; }; \
 	  echo "routed: setup slack $$setup ps at SS, hold slack $$hold ps at FF, $$drc router violations"; \
 	  status=0; \
-	  if awk "BEGIN { exit !($$setup < 0) }"; then grep -q "^flow_setup_slack " $(PENDING) || { echo "negative setup slack not listed in $(PENDING)"; status=1; }; fi; \
-	  if awk "BEGIN { exit !($$hold < 0) }"; then grep -q "^flow_hold_slack " $(PENDING) || { echo "negative hold slack not listed in $(PENDING)"; status=1; }; fi; \
-	  if [ "$$drc" != 0 ]; then grep -q "^flow_router_drc " $(PENDING) || { echo "router violations not listed in $(PENDING)"; status=1; }; fi; \
+	  if awk "BEGIN { exit !($$setup < 0) }"; then grep -q "^$(PENDING_KEY)_setup_slack " $(PENDING) || { echo "negative setup slack not listed in $(PENDING)"; status=1; }; fi; \
+	  if awk "BEGIN { exit !($$hold < 0) }"; then grep -q "^$(PENDING_KEY)_hold_slack " $(PENDING) || { echo "negative hold slack not listed in $(PENDING)"; status=1; }; fi; \
+	  if [ "$$drc" != 0 ]; then grep -q "^$(PENDING_KEY)_router_drc " $(PENDING) || { echo "router violations not listed in $(PENDING)"; status=1; }; fi; \
 	  exit $$status
 
 # The same check with an empty list must fail while the slack is negative.
@@ -246,20 +261,60 @@ flow-slack-bad: $(LAYOUT_DIR)/13_finish.odb
 	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
 
 # SIGN-OFF
-# Rebuilds the block, its GDS and its views from this checkout, runs our own checks and then
+# Rebuilds a revision, its GDS and its views from this checkout, runs our own checks and then
 # the whole sign-off command, which records its figures in runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-routed clock-report scan-check reset-check equiv equiv-final
-signoff:
+signoff-revision:
 	$(MAKE) gds views
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/coffeeberry.toml -j 4 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
 	exit $$status
 
+signoff:
+	$(MAKE) signoff-revision
+
 # CONTINUOUS INTEGRATION
-ci: vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack equiv-final equiv-final-bad check-floorplan check-floorplan-bad check-routed check-routed-bad scan-check scan-check-bad early
+CI_CHECKS := vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack equiv-final equiv-final-bad \
+  check-floorplan check-floorplan-bad check-routed check-routed-bad scan-check scan-check-bad early
+ci: ci-base
+
+ci-base:
+	$(MAKE) -j 1 $(CI_CHECKS)
+
+ci-revision:
+	$(MAKE) -j 1 $(CI_CHECKS)
+
+# FINAL REVISION
+# The final revision is the base with the patch in eco/ applied to a copy of its sources under
+# build/final, built in a folder of its own by the same stages, with the base's frozen outline,
+# macro placement, pin placement, corridors and grid. make final-TARGET runs TARGET on it. The
+# copy's sources name their own paths, so that the sign-off reads them from the project's root.
+FINAL_BUILD := build/final
+FINAL_SRC := $(FINAL_BUILD)/src
+BASE_SOURCES := rtl tb model tests design.json
+FINAL_SETTINGS := BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl DESIGN_JSON=$(FINAL_SRC)/design.json \
+  SIGNOFF_CONFIG=signoff/coffeeberry_final.toml PENDING_KEY=flow_final CASES_DIR=$(FINAL_SRC)/tests/cases
+
+$(FINAL_SRC)/design.json: eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
+	rm -rf $(FINAL_SRC)
+	mkdir -p $(FINAL_SRC)
+	cp -r $(BASE_SOURCES) $(FINAL_SRC)/
+	patch -s -p1 -d $(FINAL_SRC) < eco/final.patch
+	sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(FINAL_SRC)/\1/#g' $(FINAL_SRC)/design.json
+	sed -i -e 's#"tests/cases/"#"$(FINAL_SRC)/tests/cases/"#' $(FINAL_SRC)/tb/coffeeberry_tb.sv
+
+final-sources: $(FINAL_SRC)/design.json
+
+# The final revision's pins must match the base's routed pins in layer and position.
+final-check-routed: $(FINAL_SRC)/design.json
+	$(MAKE) check-routed
+	$(MAKE) check-routed $(FINAL_SETTINGS) BASE_PIN_LIST=build/flow/layout/pins.txt
+
+final-%: $(FINAL_SRC)/design.json
+	$(MAKE) $* $(FINAL_SETTINGS)
 
 # SCAN SHIFT CHECK
 # The final netlist, whose chains were stitched again after the clock tree, and run-time copies

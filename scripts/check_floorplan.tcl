@@ -162,6 +162,32 @@ foreach term [$block getBTerms] {
   }
 }
 result [expr {![llength $wrong]}] pin_sides "on the wrong edge or bank: [listing $wrong]"
+# PINS AGAINST THE BASE REVISION
+# Every pin shape, by port, layer and box. PIN_LIST writes them; BASE_PIN_LIST compares them
+# with the list of the base revision's routed block.
+set pin_shapes {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend pin_shapes [list [$term getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set pin_shapes [lsort $pin_shapes]
+if {[info exists ::env(PIN_LIST)]} {
+  set handle [open $::env(PIN_LIST) w]
+  puts $handle [join $pin_shapes "\n"]
+  close $handle
+}
+if {[info exists ::env(BASE_PIN_LIST)]} {
+  set handle [open $::env(BASE_PIN_LIST)]
+  set base_shapes [lsort [split [string trim [read $handle]] "\n"]]
+  close $handle
+  set moved [lmap shape $pin_shapes { expr {$shape in $base_shapes ? [continue] : [lindex $shape 0]} }]
+  set lost [lmap shape $base_shapes { expr {$shape in $pin_shapes ? [continue] : [lindex $shape 0]} }]
+  result [expr {[llength $base_shapes] && ![llength $moved] && ![llength $lost]}] pins_as_base \
+    "[llength $pin_shapes] pin shapes against [llength $base_shapes] of the base, differing: [listing [lsort -unique [concat $moved $lost]]]"
+}
 set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set clock_x [expr {[$clock_box xMin] / double([$die dx])}]
 result [expr {abs($clock_x - 0.5) < 0.1}] clock_pin [format "clk at %.2f of the south edge" $clock_x]

@@ -39,4 +39,21 @@ $encoder addPoint $middle [expr {[$corridor yMin] + 20000}]
 $encoder end
 puts "added an M7 segment to [$victim getName] at x [expr {$middle / 1000.0}] um"
 
+# MOVED PIN
+# One view data pin moves by one track along the north edge, so it no longer matches the base.
+set term [$block findBTerm {s_view_tdata[0]}]
+set pin [lindex [$term getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set shift [$layer getPitchX]
+set x0 [expr {[$box xMin] + $shift}]
+set x1 [expr {[$box xMax] + $shift}]
+set y0 [$box yMin]
+set y1 [$box yMax]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $term]
+odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+$pin setPlacementStatus FIRM
+puts "moved s_view_tdata\[0\] by [expr {$shift / 1000.0}] um"
+
 write_def $::env(BAD_DEF)
