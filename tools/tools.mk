@@ -41,7 +41,7 @@ reset-check-bad:
 # the real build folder and reads the netlist and the reference one folder below.
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
-EQUIV_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 DAMAGED_REGISTER ?= u_view_out.m_valid
 
 # equiv_reference OUTPUT,OPTIONS: the RTL written as the reference of the check.
@@ -53,7 +53,7 @@ define equiv_reference
 	grep -v -E "^(wire|memory|module|file) " $(1).findings || true
 endef
 
-$(EQUIV_DIR)/ref.v: $(EQUIV_SOURCES) design.json
+$(EQUIV_DIR)/ref.v: $(EQUIV_SOURCES) $(DESIGN_JSON)
 	$(call equiv_reference,$@)
 
 # equiv_job CANDIDATE,NAME[,TEMPLATE]: the job for a netlist below the build folder.
