@@ -19,8 +19,8 @@ proc leaf_of {name} {
 }
 
 # CHAIN ENDS
-# The net that feeds each chain's first SI, through any port buffer, and the pin or port that
-# takes its last QN towards scan_out.
+# The net that feeds each chain's first SI, through the port buffer and any buffers or
+# inverter pairs of the repair, and the pin or port that takes its last QN towards scan_out.
 set heads {}
 set tails {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -31,7 +31,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[[$iterm getMTerm] getName] eq "SI"} { set head $net; break }
-      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set next [[[$iterm getInst] findITerm Y] getNet] }
     }
     if {$head eq "" && $next eq "NULL"} { error "scan_in\[$chain\] reaches no SI pin" }
     if {$head eq ""} { set net $next }
@@ -48,7 +48,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$driver eq "NULL"} { error "scan_out\[$chain\] has no driver" }
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} break
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} { error "scan_out\[$chain\] is driven through [$inst getName]" }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { error "scan_out\[$chain\] is driven through [$inst getName]" }
     set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
     if {$loads > 1} break
     set tail [$inst findITerm A]
@@ -130,7 +130,7 @@ proc next_scan_input {net} {
     if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
     set found [next_scan_input [[[$iterm getInst] findITerm Y] getNet]]
     if {$found ne "NULL"} { return $found }
   }
