@@ -21,6 +21,13 @@ report_worst_slack -min
 # VIEWS
 write_timing_model -library_name $::env(DESIGN_TOP)_$corner $final/$::env(DESIGN_TOP)_$corner.lib
 if {$corner eq "slow"} {
+  # The M7 corridors are routing blockages for the block alone. The top's HBM buses run in
+  # them, so the abstract leaves them open: no block shape lies there.
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $final/$::env(DESIGN_TOP).lef
   write_sdc $final/$::env(DESIGN_TOP).sdc
   file copy -force $build/13_finish.spef $final/$::env(DESIGN_TOP).spef
