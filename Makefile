@@ -8,7 +8,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
 RTL_DIR ?= rtl
-RTL_FILES ?= $(RTL_DIR)/coffeeberry_pkg.sv $(filter-out $(RTL_DIR)/coffeeberry_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_FILES := $(RTL_DIR)/coffeeberry_pkg.sv $(filter-out $(RTL_DIR)/coffeeberry_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/coffeeberry.toml
 SDC_FUNC := flow/coffeeberry_func.sdc
