@@ -39,9 +39,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend heads $head
 
   # The walk back from the port stops at a net with other loads, such as a buffer that the
-  # repair put on a flop's functional output: only the chain's own branch moves.
+  # repair put on a flop's functional output: only the chain's own branch moves. The branch
+  # is cut where an even number of inverters lies between the cut and the port, so that the
+  # part left behind holds whole inverter pairs.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail $port
+  set cut $port
+  set inverters 0
   set net [$port getNet]
   while {1} {
     set driver [driver_pin $net]
@@ -51,10 +55,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { error "scan_out\[$chain\] is driven through [$inst getName]" }
     set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
     if {$loads > 1} break
+    if {[string match INV* [[$inst getMaster] getName]]} { incr inverters }
     set tail [$inst findITerm A]
     set net [$tail getNet]
+    if {$inverters % 2 == 0} { set cut $tail }
   }
-  lappend tails $tail
+  lappend tails $cut
 }
 
 # ORDER BY LEAF
@@ -181,13 +187,13 @@ foreach flops $chains head $heads tail $tails {
 }
 close $report
 
-# Buffers that fed only old links go.
+# Buffers and inverters that fed only old links go.
 set removed 1
 set unloaded 0
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
@@ -198,4 +204,4 @@ while {$removed} {
   }
 }
 puts "scan chains reordered by leaf: [lmap flops $chains { llength $flops }]"
-puts "shift links across leaf groups: $before before, [cross_links $chains] after; unloaded buffers removed: $unloaded"
+puts "shift links across leaf groups: $before before, [cross_links $chains] after; unloaded buffers and inverters removed: $unloaded"
