@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan signoff-revision ci-base ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -153,7 +153,8 @@ check-floorplan: $(LAYOUT_DIR)/8_place.odb
 	DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The committed case damages the placed block: a turned macro, a pin on the wrong edge,
-# supply in a corridor and a cut chain. The check must fail on each of them.
+# supply in a corridor and a cut chain. The check must fail on each of them, and on a frozen
+# outline other than the block's.
 check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 	DEF=$(LAYOUT_DIR)/placed.def BAD_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
 	  openroad -no_splash -exit tests/cases/floorplan_bad/damage.tcl > $(LAYOUT_DIR)/floorplan_bad.log 2>&1
@@ -163,6 +164,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 	for name in macro_orient pin_sides corridor_supply scan_chains; do \
 	  grep -q "^FAIL $$name" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "not detected: $$name"; exit 1; }; \
 	done
+	! DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) FROZEN_OUTLINE=tests/cases/floorplan_bad/outline.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_outline_bad.log 2>&1
+	grep "^FAIL utilisation" $(LAYOUT_DIR)/check_outline_bad.log
 
 # The same check on the routed block, where the corridors must also be free of signal wires.
 # The final revision also compares its pins with the base's (BASE_PIN_LIST).
@@ -262,7 +266,8 @@ flow-slack-bad: $(LAYOUT_DIR)/13_finish.odb
 
 # SIGN-OFF
 # Rebuilds a revision, its GDS and its views from this checkout, runs our own checks and then
-# the whole sign-off command, which records its figures in runs/signoff.csv.
+# the whole sign-off command, which records its figures in runs/signoff.csv. make signoff does
+# the base and then the final revision, one whole sign-off at a time.
 OWN_CHECKS := check-floorplan check-routed clock-report scan-check reset-check equiv equiv-final
 signoff-revision:
 	$(MAKE) gds views
@@ -274,15 +279,19 @@ signoff-revision:
 	exit $$status
 
 signoff:
-	$(MAKE) signoff-revision
+	status=0; \
+	$(MAKE) signoff-revision || status=1; \
+	$(MAKE) final-signoff-revision || status=1; \
+	$(MAKE) final-check-routed || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
+# Both revisions side by side, each through detailed routing with its checks.
 CI_CHECKS := vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack equiv-final equiv-final-bad \
   check-floorplan check-floorplan-bad check-routed check-routed-bad scan-check scan-check-bad early
-ci: ci-base
-
-ci-base:
-	$(MAKE) -j 1 $(CI_CHECKS)
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-revision final-ci-revision
+	$(MAKE) final-check-routed
 
 ci-revision:
 	$(MAKE) -j 1 $(CI_CHECKS)
@@ -296,7 +305,8 @@ FINAL_BUILD := build/final
 FINAL_SRC := $(FINAL_BUILD)/src
 BASE_SOURCES := rtl tb model tests design.json
 FINAL_SETTINGS := BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl DESIGN_JSON=$(FINAL_SRC)/design.json \
-  SIGNOFF_CONFIG=signoff/coffeeberry_final.toml PENDING_KEY=flow_final CASES_DIR=$(FINAL_SRC)/tests/cases
+  SIGNOFF_CONFIG=signoff/coffeeberry_final.toml PENDING_KEY=flow_final CASES_DIR=$(FINAL_SRC)/tests/cases \
+  FROZEN_OUTLINE=flow/outline.tcl
 
 $(FINAL_SRC)/design.json: eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
 	rm -rf $(FINAL_SRC)
@@ -309,9 +319,11 @@ $(FINAL_SRC)/design.json: eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2
 final-sources: $(FINAL_SRC)/design.json
 
 # The final revision's pins must match the base's routed pins in layer and position.
-final-check-routed: $(FINAL_SRC)/design.json
-	$(MAKE) check-routed
+final-check-routed: $(FINAL_SRC)/design.json build/flow/layout/pins.txt
 	$(MAKE) check-routed $(FINAL_SETTINGS) BASE_PIN_LIST=build/flow/layout/pins.txt
+
+build/flow/layout/pins.txt: build/flow/layout/13_finish.odb
+	$(MAKE) check-routed
 
 final-%: $(FINAL_SRC)/design.json
 	$(MAKE) $* $(FINAL_SETTINGS)

@@ -108,17 +108,17 @@ Rows F1 to F6 come from a review of the final revision's specification (Coffeebe
      - high
      - The table lookup runs from geometry's stage-5 registers through the select into the lanes, about 205 um away, and arrives at 609.5 ps against 618.4 ps at SS in a speed build and fails by about 80 ps in an area build.
      - The crossing has its own stage. Geometry forms the clamped indices in stage 5, the lane registers them at 6 and selects the entries in stage 6. The single product for G gives the stage back, so no base row moves, B stays 4, the interval 1,040 cycles and the switch latency 5 and 6.
-     - setup at SS in the final revision's synthesis and whole sign-off, bench run ``aperture_workload`` (weighted, FIGURE viewset_cycles and switch_cycles)
+     - setup at SS in the final revision's synthesis and whole sign-off, the final revision's bench run ``workload`` (weighted phase, FIGURE viewset_cycles_weighted and switch_cycles_weighted)
    * - F3
      - medium
      - A flat table of 128 gives G = 128 or 129 with the row phase, because g0 and g1 are rounded apart, and no table reaches the base's G = 256.
      - G = (256 a0 + fv (a1 - a0) + 128) >> 8 in one product, g1 kept. The entries are 9-bit weights with code 255 read as 256, and aperture = 0 forces both to 256. A flat table gives G = a for every fv, and 256 gives the base's weights exactly.
-     - bench runs ``aperture_weights`` (weighting on and off, weights 0 and 255, flat tables, every fv), ``aperture_index`` (entries 0 and 31 and rows beyond them), and the base runs with aperture = 0 against the base results
+     - the final revision's bench run ``window_edges`` (weighting on and off, flat tables of 0, 1, 128, 254 and 255 over every fv, origins reaching entries 0 and 31 and rows beyond them), and the base phases of every run with aperture = 0 against the base results
    * - F4
      - medium
      - hresetn asserted in the cycles after a transfer start could change a held image that resets while the core takes it, and a req toggle at the edge where the fabric's alive flag rises could stall the handshake.
      - The held image has no reset and changes only at a transfer start, as in the base RTL. The first transfer after release starts at the third or fourth hclk edge after the first that samples hresetn high, once the core's echo of the alive flag is back. The conflict rows give the outcomes.
-     - bench run ``aperture_resets`` (each reset alone and both with a table loaded, hresetn asserted and released in each hclk cycle of a transfer with a table loaded, an access in the first cycle after each reset)
+     - the final revision's bench runs ``core_reset``, ``fabric_reset`` and ``reset_sweep`` (each reset alone and both with a table loaded, hresetn asserted in ten consecutive hclk cycles with a table loaded, an access in the first cycle after each reset)
    * - F5
      - low
      - The table copies are counted as 1,480 cells, but with no enable flop and an inverter on every QN flop they come to about 2,490.
@@ -128,4 +128,4 @@ Rows F1 to F6 come from a review of the final revision's specification (Coffeebe
      - low
      - The cycle in which a set samples enable is not defined, so the host's 10-hclk rule and its margin cannot be derived or checked.
      - A set samples enable in its start cycle, six cycles before its first column in backprojection and three in forward projection, and takes the received copy ten cycles after its start. The 10-hclk rule then has 3 clk cycles of margin, and 8 with the write's own crossing.
-     - bench run ``aperture_conflicts`` (a table write and an enable change during a running backprojection set, a table written 10 hclk cycles after a clear)
+     - the final revision's bench run ``conflicts`` (a table write and an enable change during a running backprojection set, a table written 10 hclk cycles after a clear)

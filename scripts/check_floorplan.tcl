@@ -75,7 +75,17 @@ foreach {match master} [regexp -all -inline -line {^\s*(\w+)\s+\S+\s*\($} $text]
 }
 set utilisation [expr {100 * $base_area / ($core_width * $core_height)}]
 set target [expr {[info exists ::env(UTILISATION_PCT)] ? $::env(UTILISATION_PCT) : 52.0}]
-result [expr {abs($utilisation - $target) <= 0.5}] utilisation [format "%.2f%% of the core on the base netlist, target %.1f%%" $utilisation $target]
+if {[info exists ::env(FROZEN_OUTLINE)]} {
+  # A later revision closes in the outline fixed for the base: its core must be that one, and
+  # its own fill is reported.
+  source $::env(FROZEN_OUTLINE)
+  set frozen [expr {abs([um [$core dx]] - $core_width) < 0.005 && abs([um [$core dy]] - $core_height) < 0.005}]
+  set core_width [um [$core dx]]
+  set core_height [um [$core dy]]
+  result $frozen utilisation [format "%.2f%% of the frozen core (%.2f x %.2f um) on this revision's netlist" $utilisation $core_width $core_height]
+} else {
+  result [expr {abs($utilisation - $target) <= 0.5}] utilisation [format "%.2f%% of the core on the base netlist, target %.1f%%" $utilisation $target]
+}
 set aspect [expr {$core_width / $core_height}]
 result [expr {abs($aspect - 1.3) <= 0.01}] aspect [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
 
