@@ -159,7 +159,7 @@ Clocks and resets
 
 ``hclk`` drives only ``ahb_regs``. The register image crosses to ``clk`` by a toggle handshake through two-flop synchronisers with the data held (a qualified crossing): the hclk side toggles ``req`` with the control image held, the clk side takes the image, copies its status words into a held image and toggles ``ack``, and the hclk side copies the status on ``ack``. The hclk side starts the next transfer at once, so the image is refreshed continuously, and it changes the held image only after the acknowledge.
 
-The tree of ``clk`` enters at the south centre and is built over the registers and clock gates, with copies of the gates near their registers. The macro clock pins are taken off the net for the build and hung on the tree afterwards: each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, through a buffer of its own beside that tree buffer. Its clock then arrives 0 to 16 ps before the registers that drive its inputs at SS, which covers most of the 50 ps of hold that the macro pins ask for. ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro.
+The tree of ``clk`` enters at the south centre and is built over the registers and clock gates, with copies of the gates near their registers. The macro clock pins are taken off the net for the build and hung on the tree afterwards: each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, through a buffer of its own beside that tree buffer. Its clock then arrives between 1 ps after and 16 ps before the registers that drive its inputs at SS (clean-checkout build of commit 0007c1d), which covers most of the 50 ps of hold that the macro pins ask for. ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro.
 
 - ``rst_n`` is released through ``reset_sync`` on ``clk``, and control registers use the synchronised reset synchronously. Only ``reset_sync`` has asynchronous-clear flops, outside the scan chains. Data registers have no reset.
 - ``hresetn`` is used directly by ``ahb_regs`` as a synchronous reset, so a transfer in the first cycle after release is taken.
@@ -376,6 +376,6 @@ ASAP7 has no flop with an enable, and synthesis puts an inverter on every flop t
      - 10,570
      - 122,321
 
-The final revision adds 9.5% to the base, above the specification's estimate of 8% mainly because of the table copies, and about 1,500 registers (1,038 for the crossing, about 330 in the lanes and 104 in geometry). The block comes to about 122,300 cells and 29,200 registers. That is 11% above the single-level sign-off capacity of about 110,000 cells, where the base is 1.6% above it. The standard cells fill about 55.2% of the fixed core instead of 52.0%, which the base outline and pins allow. Synthesis of the patch replaces these estimates before layout.
+The final revision adds 9.5% to the base, above the specification's estimate of 8% mainly because of the table copies, and about 1,500 registers (1,038 for the crossing, about 330 in the lanes and 104 in geometry). The block comes to about 122,300 cells and 29,200 registers. That is 11% above the single-level sign-off capacity of about 110,000 cells, where the base is 1.6% above it. The standard cells fill about 55.2% of the fixed core instead of 52.0%, which the base outline and pins allow. Synthesis of the patch gave 124,502 cells and 29,212 registers, 11.4% above the base, most of the difference in the lanes, whose own copies of ``fu`` and of the aperture origin keep the new stages within the clock (run record: Final revision: aperture weighting in the base outline). Its layout fills 54.9% of the fixed core.
 
 We keep ``LANES`` = 4 and all of the final revision's function at this size, and cut neither to fit the sign-off capacity. The whole sign-off of the final revision runs as the base's did, and its peak memory and its time are watched and given in its run record. The base took about 60 minutes with four cores, and the larger block can take longer and come close to the machine's 48 GiB. A run that cannot complete is recorded with what stopped it (the step, and the memory and time it had reached) and is listed as an open item.

@@ -28,3 +28,8 @@ Two survivors of the all-modules draw and one of the control draw remain. No tes
 - ``core_alive`` stuck at 1 in the take condition of ``core_regs``. Within the minimum reset lengths, ``req`` never changes while the alive flag is low, so the extra take only rewrites the held status image inside the core reset.
 - Bit 17 of the op delay line (``kind[1]`` at stage 10) stuck at 0. From stage 10 the kind only gates the backprojection tile write, and no backprojection op is a flush.
 - ``stage_route`` of the merge tracker reset to ones. It only updates slots that hold no word yet, and the next forward set fills both slots before reading them.
+
+Final revision
+--------------
+
+The final revision's bench (``make final-bench-signoff``, commit ae495de) caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with coverage at 99.55% of lines and 99.14% of branches. Its two survivors are the base's op delay bit 17 and ``stage_route`` above, in logic that the patch does not touch. The ``core_alive`` mutant is caught there by the table-loaded core reset phases.

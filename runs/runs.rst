@@ -134,7 +134,52 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 137,575
+   * - 4c1b5d1
+     - 4
+     - placed, merge accumulators and bank wrappers held under their banks (not kept)
+     - -623.2
+     - -207.6
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - 4c1b5d1
+     - 4
+     - placed, merge accumulators held under their banks (not kept)
+     - -321.6
+     - -121.0
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - 4c1b5d1
+     - 4
+     - placed, geometry held to the west edge (not kept)
+     - -5.8
+     - -0.007
+     - not run
+     - not run
+     - not run
+     - not counted
+   * - 4c1b5d1
+     - 4
+     - final, macros one stage ahead, chains stitched again by leaf (flow 0adad29, functional fault in the stitch)
+     - +5.1
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 129,055
+   * - 4c1b5d1
+     - 4
+     - final, stitch fault mended (flow 2930ef0)
+     - +10.6
+     - 0
+     - +12.7
+     - none
+     - 0
+     - 129,326
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``.

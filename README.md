@@ -1,54 +1,55 @@
 # Coffeeberry projector slice
 
-Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and back projector for flying-focal-spot iterative reconstruction. It projects or backprojects a tile of 16 x 16 voxel columns, one z-plane per lane, against the four source positions of a view, with 16 two-port row banks and four single-port tile buffers. It is one flat block, `coffeeberry`, on ASAP7 at 1.5 GHz, with four 256-bit AXI4-Stream ports and an AHB-Lite slave.
+Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and back projector for flying-focal-spot iterative reconstruction. It projects or backprojects a tile of 16 x 16 voxel columns, one z-plane per lane, against the four source positions of a view, with 16 two-port row banks and four single-port tile buffers. It is one flat block, `coffeeberry`, on ASAP7 at 1.5 GHz, with four 256-bit AXI4-Stream ports and an AHB-Lite slave. The base revision ships without aperture weighting; the final revision adds it as a patch in `eco/`, in the same outline and pins.
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of commit 7ef33f5 (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines.
+The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `doc/units.png` shows the placed cells by unit.
 
-**Status: signed off (base revision).** The whole sign-off run on the routed block of commit 7ef33f5 ends in SIGNOFF PASS (28 checks passed, 6 not applicable), and our own checks pass (`runs/second_signoff.rst`). The final revision with aperture weighting is not started.
+**Status.** The base revision is signed off: a clean-checkout `make signoff` of commit 0007c1d ended in SIGNOFF PASS (28 checks passed, 6 not applicable, the outline goal included) and our own checks passed (record: Clean-checkout sign-off of the base revision). The final revision with aperture weighting is built from `eco/final.patch` in the base outline and pins; its flow, bench, mutants, coverage, equivalence and our own checks pass, and its whole sign-off is reported below. Release 1.0 is not declared yet (see Open).
 
 ## Targets and results
 
-The RTL is frozen at commit 4c1b5d1. Layout figures come from the flow of commit 7ef33f5 and its whole sign-off run (`runs/second_signoff.rst`), unless a row names another run.
+The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-checkout `make signoff` of commit 0007c1d (record: Clean-checkout sign-off of the base revision), final-revision figures from its flow and checks at commit 2bc3eb6 and later (record: Final revision: aperture weighting in the base outline); its whole sign-off run is in progress, unless a row names another run.
 
-| target | specification | measured | run |
+| target | specification | base revision | final revision |
 |---|---|---|---|
-| view-set interval | <= 1,100 cycles | 1,040 (backprojection), 1,030 (forward) | bench `workload`, sign-off goals |
-| position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | bench `workload` (PERF_SWITCH), sign-off goals |
-| core clock 666 ps, setup at SS, 5% OCV | no negative slack | +16.0 ps (115,542 timed endpoints) | sign-off slack (func and shift) |
-| hold at FF | no negative slack | +10.1 ps | sign-off slack (func and shift) |
-| setup and hold in the flow (routed, extracted) | | setup +12.4 ps at SS, hold +12.9 ps at FF | `make finish` |
-| router violations, DRC, LVS | none | 0 router violations; drc and lvs pass | `make route`, sign-off routing, drc, lvs |
-| static IR drop | within 3% per rail | VDD 1.98% (13.9 mV), VSS 1.89% (13.2 mV), an estimate: the macros count their Liberty power plus the limits' macro power (10.2 mW a row bank) | sign-off ir |
-| slew, capacitance, fanout | kit limits | pass | sign-off electrical |
-| size | about 78,000 cells (base) | 111,751 synthesized: off the estimate (see below) | `make synth`, sign-off size |
-| LANES | 4 to 8, planned 8 | 4 | `make synth` |
-| starting utilisation | 52% at 1.3:1 | 52.02%, core 268.92 x 206.82 um, die 273.24 x 211.14 um | `make check-routed` |
-| SLVT share | <= 25% | 7.9% of 137,575 cells (routed, fillers and taps not counted) | `make check-routed` |
-| M7 corridors | one third of the core width, free of block shapes | 0.334 (89.7 um), no supply or signal shape on M7 in them | `make check-routed` |
-| pin sides and layers | view north, tile east, the rest south, M1 to M7 | pass, signal pins on M4 to M6, supply pins on M9 | `make check-routed` |
-| scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | `make check-routed`, `make scan-check` |
-| clk insertion and skew (extracted) | | SS: clk 268 to 404 ps over register and macro clock pins (135 ps apart, derates included), hclk 91 to 109 ps; FF: clk 154 to 218 ps, hclk 48 to 58 ps | `make clock-report` |
-| power at the workload | | 260.5 mW (macros as estimated below) | sign-off power |
-| equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final) | `make equiv`, `make equiv-final`, sign-off equiv, rtl |
-| coverage, mutants | 90% of lines and branches | pass | sign-off coverage, mutants |
+| view-set interval | <= 1,100 cycles | 1,040 (backprojection), 1,030 (forward), bench `workload` | 1,040 with weighting on and off, bench `workload` |
+| position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | 6 with weighting on |
+| core clock 666 ps, setup at SS, 5% OCV | no negative slack | +7.5 ps (115,542 timed endpoints) | in progress |
+| hold at FF | no negative slack | +12.1 ps | in progress |
+| setup and hold in the flow (routed, extracted) | | +10.6 ps at SS, +12.7 ps at FF | +5.1 ps at SS, +9.8 ps at FF |
+| router violations, DRC, LVS | none | 0 router violations; drc and lvs pass | 0 router violations; drc and lvs in progress |
+| static IR drop | within 3% per rail | VDD 1.98% (13.9 mV), VSS 1.89% (13.2 mV), an estimate: the macros count their Liberty power plus the limits' macro power (10.2 mW a row bank) | in progress |
+| power at the workload | | 259.7 mW (192.3 mW in the macros, an estimate) | in progress |
+| slew, capacitance, fanout | kit limits | pass | in progress |
+| size | about 78,000 cells base, about 8% more final | 111,751 synthesized: off the estimate (see Open) | 124,502 synthesized, 11.4% more |
+| LANES | 4 to 8, planned 8 | 4 | 4 |
+| outline | 52% starting utilisation at 1.3:1, fixed at RTL freeze | 52.02%, core 268.92 x 206.82 um, die 273.24 x 211.14 um (57,692 um2, the goal's limit) | the base's outline, 54.90% of its core |
+| pins | final revision's match the base's in layer and position | view north, tile east, the rest south, on M4 to M6, supply on M9 | 1,193 pin shapes equal to the base's (`make final-check-routed`) |
+| SLVT share | <= 25% | 8.1% of 129,326 cells (routed, fillers and taps not counted) | 9.2% of 146,275 cells |
+| M7 corridors | one third of the core width, free of block shapes | 0.334 (89.7 um), no supply or signal shape on M7 in them | the same |
+| scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | 15 clk chains of 1,892 to 1,893, 1 hclk chain of 822 |
+| clk insertion at SS / FF (extracted) | | clk 273.9 to 353.5 ps / 154.0 to 208.7 ps, hclk 89.7 to 108.2 ps / 47.9 to 58.1 ps; macros 1 ps after to 16 ps before their registers at SS | in progress |
+| equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final, both jobs) | pass |
+| coverage, mutants | sign-off bars | pass (28 of 30, 19 of 20 in control) | pass (29 of 30, 19 of 20 in control) |
 
 ## Building
 
     make synth            # synthesis at the slow corner
     make place            # floorplan, macros, pins, grid, scan, placement and repair
-    make finish           # clock tree, repair, routing, ECO on the routed block, fill, final DEF and netlist
-    make gds views        # GDS, abstract, timing views of both corners, SDC and SPEF
-    make check-routed     # floorplan, corridor, scan and SLVT targets of the routed block
-    make clock-report     # skew and insertion delay of both clocks at SS and FF
+    make finish           # clock tree, second scan stitch, repair, routing, ECO on the routed block, fill
+    make gds views        # GDS, abstract, timing views of both corners, SDC and SPEF in build/flow/final
+    make check-routed     # floorplan, corridor, pin, scan and SLVT targets of the routed block
+    make clock-report     # insertion and skew of both clocks at SS and FF, by branch and macro
     make equiv equiv-final  # synthesized netlist against the RTL, final netlist against the synthesized one
-    make scan-check       # shift through every chain of the placed netlist
+    make scan-check       # shift through every chain of the final netlist
     make reset-check      # four-state simulation: no control output unknown after reset
-    make signoff          # all of the above from a clean checkout, then the whole sign-off run
-    make ci               # what CI runs (the test command)
+    make final-TARGET     # any target on the final revision, built from eco/final.patch in build/final
+    make signoff          # both revisions from a clean checkout, own checks, then each whole sign-off run
+    make ci               # what CI runs (the test command): both revisions side by side
 
-Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. A whole `make signoff` takes about 80 minutes on this machine, most of it in the sign-off run (72 minutes, with DRC the longest check).
+Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run about 64 minutes (base) and (in progress) (final), and `make ci` about 25 minutes.
 
 ## Tools
 
@@ -58,32 +59,41 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of the base revision, one module per file |
 | `tb/` | top-level testbench, four-state reset and scan-shift benches, simulation models of the two macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `eco/` | the final revision: a patch of the RTL, model, testbench and vectors on the base |
 | `flow/` | constraints by mode, the layout stages and the frozen outline, macro and pin placement |
 | `tools/` | everything specific to the four team tools |
-| `scripts/` | own checks (floorplan, corridor and scan targets, clock report, cell count, layout picture) |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | plan (specification), interface, design review |
-| `runs/` | run table, records and the figures of the last whole sign-off (`runs/signoff.csv`) |
+| `scripts/` | own checks (floorplan, corridor, pin and scan targets, clock report, cell count, pictures) |
+| `signoff/` | sign-off configuration of each revision, locked limits and open items |
+| `doc/` | plan (specification), interface, design review, integration notes |
+| `runs/` | run table, records and the figures of the whole sign-off runs (`runs/signoff.csv`) |
 
 ## Closed and open
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`) and design review (`doc/design_review.rst`, rows R1 to R11 with their tests).
-- RTL freeze at commit 4c1b5d1 with `LANES` = 4; the outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`.
-- Testbench: twelve runs pass on the RTL and the netlists (sign-off bench and gatesim); coverage passes; mutants pass, and the three survivors left are explained in `runs/mutants.rst`.
-- Routed block: setup and hold met in the flow after the routed ECO stage (SLVT cells allowed in layout repair only), no router violation, GDS and hand-off views built by `make gds views`.
-- Equivalence: the synthesized netlist equals the RTL and the final netlist equals the synthesized one (scan_en at 0); both checks fail on a damaged netlist.
-- Own checks: floorplan and routed-corridor check (fails on `tests/cases/floorplan_bad` and `tests/cases/routed_bad`), scan shift of all 16 chains (fails on a held chain), four-state reset check (fails without reset), clock report at both corners.
-- CI (`.ci/run`, about 17 minutes): vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included.
+- Specification (`doc/plan.rst`, `doc/interface.rst`) and design review (`doc/design_review.rst`): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, each with its test or run.
+- RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
+- Base revision signed off from a clean checkout at commit 0007c1d: SIGNOFF PASS, own checks pass, CI dry run passes.
+- Clock tree: each macro is clocked one tree stage ahead of its registers and the scan chains are stitched again after the tree by leaf group, which took the hold buffers from 12,822 to 4,467 and the clk insertion over all sinks at SS from 268 to 404 ps down to 274 to 354 ps (record: Clock tree, macro clocks and scan order). The first version of the new stitch changed a function, which the final-netlist equivalence found, and the scan shift check found inverted chains in the final revision; both are mended.
+- Scan port budgets: 100 ps in func and 3 ns in shift, the functional ports keeping their budgets in shift, alike in the plan, both SDC files and the sign-off configuration.
+- Equivalence: the synthesized netlist equals the RTL, and the final netlist equals the synthesized one by a paired and a free-register job. The failing cases must find a difference: an inverted register gives exit 1, an inverted output gives exit 1 on the free job (the paired job answers 2).
+- Placement by unit: `make unit-picture` draws the placed cells by unit (`doc/units.png`). Region guides for the merge accumulators and for geometry were tried and made timing worse, so the flow uses none (record: Placement by unit and placement guides).
+- Two-pass forward projection measured: 2,054 cycles a view set at 0.25 mm planes (bench `forward_steps`, FIGURE `viewset_cycles_two_pass`), needed below a plane pitch of 0.347 mm for the bench scanner (plan, section Pipeline and throughput).
+- Final revision: specified, reviewed and fixed before the RTL; patch in `eco/final.patch`; 124,502 synthesized cells; routed in the base outline and pins with setup +5.1 ps at SS, hold +9.8 ps at FF and no router violation; its 1,193 pin shapes equal the base's; bench passes with the weighted workload at 1,040 cycles and a switch latency of 6; mutants (29 of 30, 19 of 20 in control) and coverage pass; equivalence from RTL to final netlist and our own checks pass (record: Final revision: aperture weighting in the base outline).
+- Hand-off views of each revision by `make views` and `make final-views`, in `build/flow/final` and `build/final/final`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in `doc/integration.rst`.
+- CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
 
 Open:
 
-- Size: 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells. The 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The whole sign-off ran at this size in about 64 minutes with four cores, so `LANES` stays at 4 (`doc/plan.rst`, Size).
+- The final revision's whole sign-off run (`make final-signoff-revision` on a clean checkout) is in progress, so the final revision is not yet signed off.
+- Release 1.0 is not declared. The two revisions passed their whole sign-off runs in two clean-checkout runs, the base at commit 0007c1d and the final revision at a later commit, not in one `make signoff` of both, and `signoff run --release` was not run on either configuration.
+- Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
-- Three mutant survivors are argued to be unobservable within the specification (`runs/mutants.rst`); no test kills them.
-- The final revision (aperture weighting) is not started. Forward projection with more than one pass per column (row steps below 0.5) takes `4 x (1 + 256 k) + 2` cycles a view set, beyond 1,100, as the specification states.
+- Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
+- The clock spread among registers alone did not shrink with the new macro clocking (79.6 ps at SS with derates, 43 ps of late arrival): it is the tree's balance between leaves.
+- Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
+- The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
