@@ -179,7 +179,25 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 129,326
+   * - final revision (patch)
+     - 4
+     - final, first layout in the base outline and pins (flow 2bc3eb6, chains 4 and 13 inverted)
+     - +4.9
+     - 0
+     - +12.0
+     - none
+     - 0
+     - not counted
+   * - final revision (patch)
+     - 4
+     - final, chain ends mended (flow 50fb71c)
+     - +5.1
+     - 0
+     - +9.8
+     - none
+     - 0
+     - 146,275
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``.
