@@ -343,7 +343,23 @@ Revisions
 
 The base revision ships without aperture weighting. APERTURE at 0x100 to 0x17C reads zero and ignores writes, and ID reads 0x434201nn. The final revision adds aperture weighting to backprojection with a 32-entry table at APERTURE[0..31] (0x100 to 0x17C) and CTRL bit 2 (``aperture``), a header field ``aperture_origin`` in a byte that the base ignores, and ID 0x434202nn (Coffeeberry projector slice: plan, section Final revision, and Coffeeberry projector slice: interface, section Final revision).
 
-The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its clock insertion, drop, chain lengths and slack come from its own sign-off, not from this note. The plan puts its ``hclk`` chain at 821 flops and adds about 65 to each ``clk`` chain. The final revision's measured figures are in Coffeeberry projector slice, section Targets and results.
+The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its timing, drop and power come from its own sign-off (Coffeeberry projector slice, section Targets and results). Its clock insertion is larger, so the top balances its tree to the revision that it places. ``make final-clock-report`` on the final revision's clean-checkout build gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - insertion at SS, min to max (mean)
+     - insertion at FF, min to max (mean)
+   * - ``clk``
+     - 364.3 to 489.6 ps (424.8)
+     - 194.7 to 266.8 ps (229.9)
+   * - ``hclk``
+     - 157.0 to 194.6 ps (175.6)
+     - 83.4 to 105.8 ps (95.4)
+
+Its chains hold 1,892 or 1,893 flops on ``clk`` and 822 on ``hclk``, so test patterns are made from the final revision's own netlist.
 
 Estimates
 ---------

@@ -6,23 +6,23 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `doc/units.png` shows the placed cells by unit.
 
-**Status.** The base revision is signed off: a clean-checkout `make signoff` of commit 0007c1d ended in SIGNOFF PASS (28 checks passed, 6 not applicable, the outline goal included) and our own checks passed (record: Clean-checkout sign-off of the base revision). The final revision with aperture weighting is built from `eco/final.patch` in the base outline and pins; its flow, bench, mutants, coverage, equivalence and our own checks pass, and its whole sign-off is reported below. Release 1.0 is not declared yet (see Open).
+**Status.** The base revision is signed off: a clean-checkout `make signoff` of commit 0007c1d ended in SIGNOFF PASS (28 checks passed, 6 not applicable, the outline goal included) and our own checks passed (record: Clean-checkout sign-off of the base revision). The final revision with aperture weighting is built from `eco/final.patch` in the base outline and pins; its flow, bench, mutants, coverage, equivalence and our own checks pass, and its whole sign-off from a clean checkout of commit 0d54630 (after the base's in the same clone) ended in SIGNOFF PASS (29 checks passed, the frozen pins, pin order and outline included). Release 1.0 is not declared yet (see Open).
 
 ## Targets and results
 
-The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-checkout `make signoff` of commit 0007c1d (record: Clean-checkout sign-off of the base revision), final-revision figures from its flow and checks at commit 2bc3eb6 and later (record: Final revision: aperture weighting in the base outline); its whole sign-off run is in progress, unless a row names another run.
+The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-checkout `make signoff` of commit 0007c1d (record: Clean-checkout sign-off of the base revision), final-revision figures from the clean-checkout `make final-signoff-revision` of commit 0d54630 (90 minutes, machine memory in use at most 30 GB), unless a row names another run.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
 | view-set interval | <= 1,100 cycles | 1,040 (backprojection), 1,030 (forward), bench `workload` | 1,040 with weighting on and off, bench `workload` |
 | position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | 6 with weighting on |
-| core clock 666 ps, setup at SS, 5% OCV | no negative slack | +7.5 ps (115,542 timed endpoints) | in progress |
-| hold at FF | no negative slack | +12.1 ps | in progress |
+| core clock 666 ps, setup at SS, 5% OCV | no negative slack | +7.5 ps (115,542 timed endpoints) | +13.8 ps (121,590 timed endpoints) |
+| hold at FF | no negative slack | +12.1 ps | +5.5 ps |
 | setup and hold in the flow (routed, extracted) | | +10.6 ps at SS, +12.7 ps at FF | +5.1 ps at SS, +9.8 ps at FF |
-| router violations, DRC, LVS | none | 0 router violations; drc and lvs pass | 0 router violations; drc and lvs in progress |
-| static IR drop | within 3% per rail | VDD 1.98% (13.9 mV), VSS 1.89% (13.2 mV), an estimate: the macros count their Liberty power plus the limits' macro power (10.2 mW a row bank) | in progress |
-| power at the workload | | 259.7 mW (192.3 mW in the macros, an estimate) | in progress |
-| slew, capacitance, fanout | kit limits | pass | in progress |
+| router violations, DRC, LVS | none | 0 router violations; drc and lvs pass | 0 router violations; drc and lvs pass |
+| static IR drop | within 3% per rail | VDD 1.98% (13.9 mV), VSS 1.89% (13.2 mV), an estimate: the macros count their Liberty power plus the limits' macro power (10.2 mW a row bank) | VDD 1.98% (13.8 mV), VSS 1.89% (13.2 mV), an estimate as for the base |
+| power at the workload | | 259.7 mW (192.3 mW in the macros, an estimate) | 263.3 mW (an estimate) |
+| slew, capacitance, fanout | kit limits | pass | pass |
 | size | about 78,000 cells base, about 8% more final | 111,751 synthesized: off the estimate (see Open) | 124,502 synthesized, 11.4% more |
 | LANES | 4 to 8, planned 8 | 4 | 4 |
 | outline | 52% starting utilisation at 1.3:1, fixed at RTL freeze | 52.02%, core 268.92 x 206.82 um, die 273.24 x 211.14 um (57,692 um2, the goal's limit) | the base's outline, 54.90% of its core |
@@ -30,7 +30,7 @@ The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-check
 | SLVT share | <= 25% | 8.1% of 129,326 cells (routed, fillers and taps not counted) | 9.2% of 146,275 cells |
 | M7 corridors | one third of the core width, free of block shapes | 0.334 (89.7 um), no supply or signal shape on M7 in them | the same |
 | scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | 15 clk chains of 1,892 to 1,893, 1 hclk chain of 822 |
-| clk insertion at SS / FF (extracted) | | clk 273.9 to 353.5 ps / 154.0 to 208.7 ps, hclk 89.7 to 108.2 ps / 47.9 to 58.1 ps; macros 1 ps after to 16 ps before their registers at SS | in progress |
+| clk insertion at SS / FF (extracted) | | clk 273.9 to 353.5 ps / 154.0 to 208.7 ps, hclk 89.7 to 108.2 ps / 47.9 to 58.1 ps; macros 1 ps after to 16 ps before their registers at SS | clk 364.3 to 489.6 ps / 194.7 to 266.8 ps, hclk 157.0 to 194.6 ps / 83.4 to 105.8 ps |
 | equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final, both jobs) | pass |
 | coverage, mutants | sign-off bars | pass (28 of 30, 19 of 20 in control) | pass (29 of 30, 19 of 20 in control) |
 
@@ -49,7 +49,7 @@ The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-check
     make signoff          # both revisions from a clean checkout, own checks, then each whole sign-off run
     make ci               # what CI runs (the test command): both revisions side by side
 
-Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run about 64 minutes (base) and (in progress) (final), and `make ci` about 25 minutes.
+Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run about 64 minutes (base) and about 75 minutes (final), and `make ci` about 25 minutes.
 
 ## Tools
 
@@ -74,7 +74,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`) and design review (`doc/design_review.rst`): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, each with its test or run.
+- Specification (doc/plan.rst, doc/interface.rst) and design review (doc/design_review.rst): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, each with its test or run.
 - RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
 - Base revision signed off from a clean checkout at commit 0007c1d: SIGNOFF PASS, own checks pass, CI dry run passes.
 - Clock tree: each macro is clocked one tree stage ahead of its registers and the scan chains are stitched again after the tree by leaf group, which took the hold buffers from 12,822 to 4,467 and the clk insertion over all sinks at SS from 268 to 404 ps down to 274 to 354 ps (record: Clock tree, macro clocks and scan order). The first version of the new stitch changed a function, which the final-netlist equivalence found, and the scan shift check found inverted chains in the final revision; both are mended.
@@ -83,13 +83,12 @@ Closed:
 - Placement by unit: `make unit-picture` draws the placed cells by unit (`doc/units.png`). Region guides for the merge accumulators and for geometry were tried and made timing worse, so the flow uses none (record: Placement by unit and placement guides).
 - Two-pass forward projection measured: 2,054 cycles a view set at 0.25 mm planes (bench `forward_steps`, FIGURE `viewset_cycles_two_pass`), needed below a plane pitch of 0.347 mm for the bench scanner (plan, section Pipeline and throughput).
 - Final revision: specified, reviewed and fixed before the RTL; patch in `eco/final.patch`; 124,502 synthesized cells; routed in the base outline and pins with setup +5.1 ps at SS, hold +9.8 ps at FF and no router violation; its 1,193 pin shapes equal the base's; bench passes with the weighted workload at 1,040 cycles and a switch latency of 6; mutants (29 of 30, 19 of 20 in control) and coverage pass; equivalence from RTL to final netlist and our own checks pass (record: Final revision: aperture weighting in the base outline).
-- Hand-off views of each revision by `make views` and `make final-views`, in `build/flow/final` and `build/final/final`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in `doc/integration.rst`.
+- Hand-off views of each revision by `make views` and `make final-views`, in `build/flow/final` and `build/final/final`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
 - CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
 
 Open:
 
-- The final revision's whole sign-off run (`make final-signoff-revision` on a clean checkout) is in progress, so the final revision is not yet signed off.
-- Release 1.0 is not declared. The two revisions passed their whole sign-off runs in two clean-checkout runs, the base at commit 0007c1d and the final revision at a later commit, not in one `make signoff` of both, and `signoff run --release` was not run on either configuration.
+- Release 1.0 is not declared. The two revisions passed their whole sign-off runs in two clean-checkout runs, the base at commit 0007c1d and the final revision at commit 0d54630, not in one `make signoff` of both, and `signoff run --release` was not run on either configuration.
 - Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
