@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -269,17 +269,24 @@ flow-slack-bad: $(LAYOUT_DIR)/13_finish.odb
 # the whole sign-off command, which records its figures in runs/signoff.csv. make signoff does
 # the base and then the final revision, one whole sign-off at a time.
 OWN_CHECKS := check-floorplan check-routed clock-report scan-check reset-check equiv equiv-final
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs.
+SIGNOFF_FLAGS ?=
+layout-revision:
+	$(MAKE) gds views
+
 signoff-revision:
 	$(MAKE) gds views
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
+# The two layouts are built side by side; the checks and sign-offs then run one revision at a time.
 signoff:
 	status=0; \
+	$(MAKE) -j 2 --output-sync=recurse layout-revision final-layout-revision || status=1; \
 	$(MAKE) signoff-revision || status=1; \
 	$(MAKE) final-signoff-revision || status=1; \
 	$(MAKE) final-check-routed || status=1; \
