@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -197,6 +197,13 @@ clock-report: $(LAYOUT_DIR)/13_finish.odb
 	  grep -E '^(clk|hclk) ' $(LAYOUT_DIR)/clock_report_$$corner.log > $(LAYOUT_DIR)/clock_report_$$corner.txt; \
 	done
 	cat $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_fast.txt
+
+# Shape of the clock trees on the finished block: stages to each sink, cells by stage, leaf nets.
+clock-shape: $(LAYOUT_DIR)/13_finish.odb
+	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def openroad -no_splash -exit scripts/clock_shape.tcl > $(LAYOUT_DIR)/clock_shape.log 2>&1 \
+	  || { grep FAIL $(LAYOUT_DIR)/clock_shape.log; exit 1; }
+	grep -E '^(clk|hclk) ' $(LAYOUT_DIR)/clock_shape.log > $(LAYOUT_DIR)/clock_shape.txt
+	cat $(LAYOUT_DIR)/clock_shape.txt
 
 early: $(LAYOUT_DIR)/8_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/placed.def

@@ -67,3 +67,47 @@ Results
 The hold buffers fell by 65%. By what they end on, the new block has 444 on scan inputs, about 2,270 on macro data pins and 847 on register data pins. The register-to-register spread did not shrink: it is the tree's balance between leaves, at 43 ps of late arrival before and after. The spread over all sinks fell from 142 to 88 ps at SS (layout timer), because the macros no longer come last.
 
 The two trials with the tree's repair before the macros were hung (both with the first stitch) ended at +5.1 and +4.5 ps of setup and 4,439 and 5,215 hold buffers, and were not kept. Whether the first stitch's fault cost setup there was not measured.
+
+Final revision: why its insertion is larger
+-------------------------------------------
+
+The final revision's clk insertion at SS is 364.3 to 489.6 ps (mean 424.8) against the base's 273.9 to 353.5 ps (mean 308.7), and its hclk insertion 157.0 to 194.6 ps against 89.7 to 108.2 ps (``make clock-report`` and ``make final-clock-report`` on the clean-checkout builds of commits 0007c1d and 0d54630). ``scripts/clock_shape.tcl`` (``make clock-shape``, ``make final-clock-shape``) reads each finished DEF and counts the tree's stages to every sink, its cells by stage and its leaf nets. We ran it on the same two builds' DEFs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base, 0007c1d
+     - final, 0d54630
+   * - clk registers by tree stages from the pin
+     - 7: 10,050, 8: 16,119, 9: 1,230
+     - 9: 23,758, 10: 4,632
+   * - clk macro clock pins, stages
+     - 7
+     - 8
+   * - clk tree cells (buffers and clock gates)
+     - 1,374
+     - 1,801
+   * - clk leaf nets, mean / largest register count
+     - 1,127, 24.3 / 49
+     - 1,376, 20.6 / 43
+   * - clk leaf nets, mean sink half-perimeter
+     - 16.8 um
+     - 15.3 um
+   * - latency at the tree step (tree builder's report, before repair and routing)
+     - 339.0 to 359.1 ps, 9 levels
+     - 410.9 to 426.5 ps, 10 levels
+   * - hclk registers by stages
+     - 2: 301
+     - 4: 306, 5: 516
+   * - hclk tree cells
+     - 13 buffers
+     - 104 buffers and 82 clock gates
+
+What the figures show:
+
+- clk. The registers spread over the core alike in both revisions (435 and 448 occupied 10 um squares, read from the tree step's databases with a scratch query). The final revision's tree cut them into 22% more leaf nets with 15% fewer registers each, and added one stage above them: most of its registers sit nine stages from the pin, most of the base's eight. Its leaf stage is mostly BUFx8 and BUFx10 (915 of 1,179 cells), where the base's mixes BUFx2 to BUFx24. Only the final revision's tree-step log holds the builder's note that it kept to the BUFx10 and INVx11 families for equal paths; why the builder took that choice for the final revision and not for the base was not found. The 67 to 72 ps at the tree step grow to about 116 ps at sign-off's mean, since every added stage is also derated and routed.
+- hclk. The aperture table gives each of its 32 entries a clock gate on its write enable, and the tree builder copied gates further, so 822 registers now hang behind 82 gates, four and five stages from the pin, where the base's 301 registers hang two stages from it. That accounts for the 77 ps on the hclk mean.
+
+Not tried: naming the tree's cells and cluster size for the final revision (``-buf_list``, ``-sink_clustering_size``). It would change the signed-off layout, and the top balances its tree to the revision that it places in any case (integration notes, section Revisions). It stays open.
