@@ -343,7 +343,7 @@ Revisions
 
 The base revision ships without aperture weighting. APERTURE at 0x100 to 0x17C reads zero and ignores writes, and ID reads 0x434201nn. The final revision adds aperture weighting to backprojection with a 32-entry table at APERTURE[0..31] (0x100 to 0x17C) and CTRL bit 2 (``aperture``), a header field ``aperture_origin`` in a byte that the base ignores, and ID 0x434202nn (Coffeeberry projector slice: plan, section Final revision, and Coffeeberry projector slice: interface, section Final revision).
 
-The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its timing, drop and power come from its own sign-off (Coffeeberry projector slice, section Targets and results). Its clock insertion is larger, so the top balances its tree to the revision that it places. ``make final-clock-report`` on the final revision's clean-checkout build gave:
+The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its timing, drop and power come from its own sign-off (Coffeeberry projector slice, section Targets and results). Its clock insertion is larger, so the top balances its tree to the revision that it places. Its clk tree has one stage more than the base's (most registers nine stages from the pin, against eight) and its hclk registers hang behind the aperture table's 82 clock gates (run record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). ``make final-clock-report`` on the final revision's clean-checkout build gave:
 
 .. list-table::
    :header-rows: 1
