@@ -326,7 +326,7 @@ Constraints and views
    * - ``coffeeberry.sdc``
      - func constraints as read for the slow view, port delays against the reference pin, no driving cell
    * - ``coffeeberry.spef``
-     - parasitics of the finished block, one extraction for both corners
+     - parasitics of the finished block for both RC corners: the kit has one set of extraction rules, so the maximum-RC and minimum-RC extractions are the same file, as in the sign-off's own extraction
    * - ``coffeeberry.v``
      - final netlist, without fillers and taps
    * - ``coffeeberry.def``
