@@ -276,7 +276,8 @@ flow-slack-bad: $(LAYOUT_DIR)/13_finish.odb
 # the whole sign-off command, which records its figures in runs/signoff.csv. make signoff does
 # the base and then the final revision, one whole sign-off at a time.
 OWN_CHECKS := check-floorplan check-routed clock-report scan-check reset-check equiv equiv-final
-# SIGNOFF_FLAGS=--release applies the release bars to both whole runs.
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs. A release run compares its
+# figures with runs/signoff.csv, so it does not write them: a run without the flag does.
 SIGNOFF_FLAGS ?=
 layout-revision:
 	$(MAKE) gds views
@@ -287,7 +288,7 @@ signoff-revision:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(filter --release,$(SIGNOFF_FLAGS)),,--record) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # The two layouts are built side by side; the checks and sign-offs then run one revision at a time.

@@ -1,19 +1,20 @@
 name,figure,value
 coffeeberry,bench_switch_cycles,6
 coffeeberry,bench_viewset_cycles,1040
-coffeeberry,cell_area_um2,21037.6
+coffeeberry,bench_viewset_cycles_two_pass,2054
+coffeeberry,cell_area_um2,20344.8
 coffeeberry,core_area_um2,55618
 coffeeberry,die_area_um2,57691.9
 coffeeberry,excepted_endpoints,1056
 coffeeberry,exceptions,14
-coffeeberry,hold_slack_ns,0.0101
+coffeeberry,hold_slack_ns,0.012125
 coffeeberry,max_delays_ns,0.666
 coffeeberry,period_ns,0.666
-coffeeberry,power_mw,260.485
-coffeeberry,setup_slack_ns,0.016027
+coffeeberry,power_mw,259.749
+coffeeberry,setup_slack_ns,0.007451
 coffeeberry,synth_cells,111751
 coffeeberry,timed_endpoints,115542
-coffeeberry,wire_length_um,1.28289e+06
+coffeeberry,wire_length_um,1.25762e+06
 coffeeberry_final,bench_switch_cycles,6
 coffeeberry_final,bench_switch_cycles_weighted,6
 coffeeberry_final,bench_viewset_cycles,1040

@@ -42,11 +42,13 @@ The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-check
     make gds views        # GDS, abstract, timing views of both corners, SDC and SPEF in build/flow/final
     make check-routed     # floorplan, corridor, pin, scan and SLVT targets of the routed block
     make clock-report     # insertion and skew of both clocks at SS and FF, by branch and macro
+    make clock-shape      # stages, cells and leaf nets of both clock trees
     make equiv equiv-final  # synthesized netlist against the RTL, final netlist against the synthesized one
     make scan-check       # shift through every chain of the final netlist
     make reset-check      # four-state simulation: no control output unknown after reset
     make final-TARGET     # any target on the final revision, built from eco/final.patch in build/final
     make signoff          # both revisions from a clean checkout, own checks, then each whole sign-off run
+    make signoff SIGNOFF_FLAGS=--release  # the same with the release bars on both whole runs
     make ci               # what CI runs (the test command): both revisions side by side
 
 Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run about 64 minutes (base) and about 75 minutes (final), and `make ci` about 25 minutes.
