@@ -157,7 +157,7 @@ Both clocks enter on the south edge on M5. The tree of ``clk`` starts at its pin
      - 89.7 to 108.2 ps (98.7)
      - 47.9 to 58.1 ps (52.8)
 
-The insertion figures are those of ``make clock-report`` on the block of commit 0007c1d, extracted, with the SDC's derates. They cover 27,435 ``clk`` sinks (the registers and the 36 macro clock pins) and the 301 ``hclk`` registers. The mean takes each sink midway between its early and late arrival. Each macro is clocked one tree stage ahead of the registers that drive it, between 1 ps after and 16 ps before them at SS.
+The insertion figures are those of ``make clock-report`` on the block of commit 0007c1d, extracted, with the SDC's derates; the release run of commit 2b98704 gave the same for both revisions. They cover 27,435 ``clk`` sinks (the registers and the 36 macro clock pins) and the 301 ``hclk`` registers. The mean takes each sink midway between its early and late arrival. Each macro is clocked one tree stage ahead of the registers that drive it, between 1 ps after and 16 ps before them at SS.
 
 The top balances its tree to the block's mean insertion. Each block's ``clk`` pin is taken as a sink whose own insertion is 308.7 ps at SS and 177.0 ps at FF (``hclk`` 98.7 ps and 52.8 ps), so that the block's registers are clocked with the top's. The port budgets below count from that mean arrival.
 

@@ -200,4 +200,4 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``.

@@ -1,0 +1,91 @@
+Release 1.0: both revisions from one clean checkout, with the release bars
+=========================================================================
+
+We cloned the repository at commit 2b98704 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It built both revisions side by side from synthesis to GDS and the hand-off views, then, one revision at a time, ran our own checks and the whole sign-off ``signoff run CONFIG -j 4 --release`` on ``signoff/coffeeberry.toml`` and on ``signoff/coffeeberry_final.toml``, and last compared the final revision's routed pins with the base's (``make final-check-routed``). Nothing stood in ``signoff/pending``. A release run writes no figures: it compares its own with ``runs/signoff.csv`` (check ``record``), so the record was not rewritten.
+
+The whole command took 158.3 minutes and ended with exit 0. The machine's memory in use, sampled each minute over the whole command, peaked at 26.4 GB.
+
+An earlier attempt at commit 365f48c passed ``--record`` with ``--release``, which the sign-off refuses, since a release compares with the record and does not write it. Both layouts and the base's own checks had passed when it was stopped. That attempt also showed that the base's rows in ``runs/signoff.csv`` had been overwritten with the figures of the earlier sign-off of commit 7ef33f5 when the final revision's rows were added. Commit 2b98704 restores the base's rows from its clean-checkout run of commit 0007c1d and makes ``make signoff`` leave out ``--record`` in a release run.
+
+Sign-off verdicts
+-----------------
+
+Base revision (``signoff/coffeeberry.toml``), excerpt of the run's output::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  lvs          7 of 7 items passed, 555 s
+    PASS  slack        42 of 42 items passed, 1046 s
+    PASS  ir           2 of 2 items passed, 1200 s
+    PASS  drc          3 of 3 items passed, 2702 s
+    PASS  mutants      2 of 2 items passed, 2883 s
+    PASS  routing      6 of 6 items passed, 3379 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS coffeeberry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Final revision (``signoff/coffeeberry_final.toml``)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 84 s
+    PASS  slack        42 of 42 items passed, 1363 s
+    PASS  ir           2 of 2 items passed, 1707 s
+    PASS  drc          3 of 3 items passed, 3423 s
+    PASS  mutants      2 of 2 items passed, 3594 s
+    PASS  routing      6 of 6 items passed, 4622 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS coffeeberry_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every check that applies passed in both runs, ``record`` included, and ``frozen`` (pins, pin order and outline against the base's routed DEF) in the final's. Both reports give ``"release": true`` and no check left unrun. Every figure in ``runs/signoff.csv``, written by the earlier clean-checkout runs of commits 0007c1d (base) and 0d54630 (final), equals the release run's to the digits recorded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (release run of 2b98704)
+     - base
+     - final
+   * - setup slack at SS, both modes
+     - +7.5 ps
+     - +13.8 ps
+   * - hold slack at FF, both modes
+     - +12.1 ps
+     - +5.5 ps
+   * - timed endpoints
+     - 115,542
+     - 121,590
+   * - static drop, worst rail
+     - 1.98% (13.9 mV)
+     - 1.98% (13.8 mV)
+   * - power at the workload (TT), macros in it
+     - 259.7 mW, 192.3 mW
+     - 263.3 mW, 192.3 mW
+   * - synthesized cells / placed cells
+     - 111,751 / 129,326
+     - 124,502 / 146,275
+   * - cell area / wire length
+     - 20,345 um2 / 1.258 m
+     - 22,317 um2 / 1.296 m
+   * - router violations / DRC markers judged
+     - 0 / 0
+     - 0 / 0
+   * - mutants caught, all / control
+     - 93.3% / 95.0%
+     - 96.7% / 95.0%
+   * - lines covered
+     - 99.5%
+     - 99.6%
+   * - view-set interval / switch latency (bench)
+     - 1,040 / 6 cycles
+     - 1,040 / 6 cycles, weighting on and off
+
+What the runs note and leave out, as their notes say: the DRC deck ran on 124 of the die's 616 windows (the sign-off's sample), and 132,450 (base) and 133,861 (final) markers in rules that stock blocks break too are not judged; LVS traces metal and vias to the cells' pins, since the kit has no LVS deck, and takes the macros as their LEF pins; the macros' timing, power and drop are estimates (typical-only views, power from Liberty and the limits' macro power); activity comes from a run without cell delays; the netlist-to-RTL check rests on random cycles for 24 (base) and 148 (final) of its compare points, the lane weight registers; the equivalence compares with ``scan_en`` = 0 and leaves the scan outputs out, which our scan shift check covers.
+
+Own checks
+----------
+
+All passed on both revisions in the same command, and no ``own check failed`` line was printed: ``make check-floorplan`` and ``check-routed`` (base: utilisation 52.02%, corridors free, 16 chains of 1,826 to 1,827 and 301 flops; final: 1,892 to 1,893 and 822, SLVT 9.2% of 146,275 cells), ``make clock-report``, ``make scan-check`` (every chain shifts with 0 mismatches), ``make reset-check``, ``make equiv`` and ``make equiv-final`` (both jobs EQUIVALENT, exit 0), and ``make final-check-routed`` (1,193 pin shapes against 1,193 of the base, none differing).
+
+After the run, ``make clock-shape`` and ``make final-clock-shape`` on the same build gave the same lines as on the builds of commits 0007c1d and 0d54630 (run record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger).

@@ -6,11 +6,11 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `doc/units.png` shows the placed cells by unit.
 
-**Status.** The base revision is signed off: a clean-checkout `make signoff` of commit 0007c1d ended in SIGNOFF PASS (28 checks passed, 6 not applicable, the outline goal included) and our own checks passed (record: Clean-checkout sign-off of the base revision). The final revision with aperture weighting is built from `eco/final.patch` in the base outline and pins; its flow, bench, mutants, coverage, equivalence and our own checks pass, and its whole sign-off from a clean checkout of commit 0d54630 (after the base's in the same clone) ended in SIGNOFF PASS (29 checks passed, the frozen pins, pin order and outline included). Release 1.0 is not declared yet (see Open).
+**Status. Release 1.0 is commit 2b98704.** Both revisions are signed off: one clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit built both from RTL to GDS and hand-off views, passed our own checks on both, and ended in SIGNOFF PASS on each configuration with the release bars (`signoff run --release`): the base revision with 29 checks passed, the final revision with aperture weighting with 30, the frozen pins, pin order and outline included, and nothing open (record: Release 1.0). The final revision's 1,193 routed pin shapes equal the base's.
 
 ## Targets and results
 
-The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-checkout `make signoff` of commit 0007c1d (record: Clean-checkout sign-off of the base revision), final-revision figures from the clean-checkout `make final-signoff-revision` of commit 0d54630 (90 minutes, machine memory in use at most 30 GB), unless a row names another run.
+The base RTL is frozen at commit 4c1b5d1. The figures of both revisions come from the release run, the clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit 2b98704 (158 minutes for both revisions, machine memory in use at most 26.4 GB; record: Release 1.0), unless a row names another run. They equal those of the earlier clean-checkout runs of commits 0007c1d (base) and 0d54630 (final), whose figures `runs/signoff.csv` holds and which the release run's `record` check compared.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
@@ -18,7 +18,7 @@ The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-check
 | position-switch latency | <= 8 cycles | 6 (5 backprojection, 6 forward) | 6 with weighting on |
 | core clock 666 ps, setup at SS, 5% OCV | no negative slack | +7.5 ps (115,542 timed endpoints) | +13.8 ps (121,590 timed endpoints) |
 | hold at FF | no negative slack | +12.1 ps | +5.5 ps |
-| setup and hold in the flow (routed, extracted) | | +10.6 ps at SS, +12.7 ps at FF | +5.1 ps at SS, +9.8 ps at FF |
+| setup and hold in the flow (routed, extracted) | | +10.6 ps at SS, +12.7 ps at FF (flow of 0007c1d) | +5.1 ps at SS, +9.8 ps at FF (flow of 0d54630) |
 | router violations, DRC, LVS | none | 0 router violations; drc and lvs pass | 0 router violations; drc and lvs pass |
 | static IR drop | within 3% per rail | VDD 1.98% (13.9 mV), VSS 1.89% (13.2 mV), an estimate: the macros count their Liberty power plus the limits' macro power (10.2 mW a row bank) | VDD 1.98% (13.8 mV), VSS 1.89% (13.2 mV), an estimate as for the base |
 | power at the workload | | 259.7 mW (192.3 mW in the macros, an estimate) | 263.3 mW (an estimate) |
@@ -30,7 +30,7 @@ The base RTL is frozen at commit 4c1b5d1. Base figures come from the clean-check
 | SLVT share | <= 25% | 8.1% of 129,326 cells (routed, fillers and taps not counted) | 9.2% of 146,275 cells |
 | M7 corridors | one third of the core width, free of block shapes | 0.334 (89.7 um), no supply or signal shape on M7 in them | the same |
 | scan | 16 chains, one clock domain each | 15 clk chains of 1,826 to 1,827 flops, 1 hclk chain of 301 | 15 clk chains of 1,892 to 1,893, 1 hclk chain of 822 |
-| clk insertion at SS / FF (extracted) | | clk 273.9 to 353.5 ps / 154.0 to 208.7 ps, hclk 89.7 to 108.2 ps / 47.9 to 58.1 ps; macros 1 ps after to 16 ps before their registers at SS | clk 364.3 to 489.6 ps / 194.7 to 266.8 ps, hclk 157.0 to 194.6 ps / 83.4 to 105.8 ps |
+| clk insertion at SS / FF (extracted, `make clock-report`) | | clk 273.9 to 353.5 ps / 154.0 to 208.7 ps, hclk 89.7 to 108.2 ps / 47.9 to 58.1 ps; macros 1 ps after to 16 ps before their registers at SS | clk 364.3 to 489.6 ps / 194.7 to 266.8 ps, hclk 157.0 to 194.6 ps / 83.4 to 105.8 ps |
 | equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final, both jobs) | pass |
 | coverage, mutants | sign-off bars | pass (28 of 30, 19 of 20 in control) | pass (29 of 30, 19 of 20 in control) |
 
@@ -78,7 +78,7 @@ Closed:
 
 - Specification (doc/plan.rst, doc/interface.rst) and design review (doc/design_review.rst): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, each with its test or run.
 - RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
-- Base revision signed off from a clean checkout at commit 0007c1d: SIGNOFF PASS, own checks pass, CI dry run passes.
+- Release 1.0 at commit 2b98704: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations and our own checks passed on both (record: Release 1.0). The base revision had passed before from a clean checkout at commit 0007c1d and the final revision at commit 0d54630, with the same figures.
 - Clock tree: each macro is clocked one tree stage ahead of its registers and the scan chains are stitched again after the tree by leaf group, which took the hold buffers from 12,822 to 4,467 and the clk insertion over all sinks at SS from 268 to 404 ps down to 274 to 354 ps (record: Clock tree, macro clocks and scan order). The first version of the new stitch changed a function, which the final-netlist equivalence found, and the scan shift check found inverted chains in the final revision; both are mended.
 - Scan port budgets: 100 ps in func and 3 ns in shift, the functional ports keeping their budgets in shift, alike in the plan, both SDC files and the sign-off configuration.
 - Equivalence: the synthesized netlist equals the RTL, and the final netlist equals the synthesized one by a paired and a free-register job. The failing cases must find a difference: an inverted register gives exit 1, an inverted output gives exit 1 on the free job (the paired job answers 2).
@@ -90,11 +90,11 @@ Closed:
 
 Open:
 
-- Release 1.0 is not declared. The two revisions passed their whole sign-off runs in two clean-checkout runs, the base at commit 0007c1d and the final revision at commit 0d54630, not in one `make signoff` of both, and `signoff run --release` was not run on either configuration.
 - Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
 - The clock spread among registers alone did not shrink with the new macro clocking (79.6 ps at SS with derates, 43 ps of late arrival): it is the tree's balance between leaves.
+- The final revision's clock insertion is about 116 ps (clk) and 77 ps (hclk) above the base's at SS. `make clock-shape` shows why: its clk tree cut the registers into 22% more leaf nets and has one stage more (most registers nine stages from the pin, against eight), and its hclk registers hang behind the aperture table's 82 clock gates (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). Why the tree builder chose the smaller clusters for the final revision was not found, and naming the tree's cells and cluster size was not tried, since it would change the signed-off layout. The integration notes give each revision's insertion for the top to balance.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
