@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad
+.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -103,7 +103,7 @@ $(eval $(call stage,2_macros,macros,$(LAYOUT_DIR)/1_floorplan.odb,$(wildcard flo
 $(eval $(call stage,3_pins,pins,$(LAYOUT_DIR)/2_macros.odb,$(wildcard flow/pin_placement.tcl)))
 $(eval $(call stage,4_grid,grid,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call stage,5_scan,scan_swap,$(LAYOUT_DIR)/4_grid.odb))
-$(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb))
+$(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb,flow/spares.tcl))
 $(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb,flow/scan_domains.tcl))
 $(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
@@ -150,21 +150,24 @@ freeze: $(LAYOUT_DIR)/3_pins.odb
 
 # CHECKS
 check-floorplan: $(LAYOUT_DIR)/8_place.odb
-	DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) openroad -no_splash -exit scripts/check_floorplan.tcl
+	DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) SPARE_LIST=$(LAYOUT_DIR)/spares.txt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The committed case damages the placed block: a turned macro, a pin on the wrong edge,
-# supply in a corridor and a cut chain. The check must fail on each of them, and on a frozen
-# outline other than the block's.
+# supply in a corridor, a cut chain, a spare moved by a site, a spare removed and a spare output
+# on a functional net. The check must fail on each of them, and on a frozen outline other than
+# the block's.
 check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 	DEF=$(LAYOUT_DIR)/placed.def BAD_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
 	  openroad -no_splash -exit tests/cases/floorplan_bad/damage.tcl > $(LAYOUT_DIR)/floorplan_bad.log 2>&1
-	! DEF=$(LAYOUT_DIR)/floorplan_bad.def NETLIST=$(NETLIST) \
+	! DEF=$(LAYOUT_DIR)/floorplan_bad.def NETLIST=$(NETLIST) SPARE_LIST=$(LAYOUT_DIR)/spares.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_bad.log 2>&1
 	grep FAIL $(LAYOUT_DIR)/check_floorplan_bad.log
-	for name in macro_orient pin_sides corridor_supply scan_chains; do \
+	for name in macro_orient pin_sides corridor_supply scan_chains spare_cells spare_ties; do \
 	  grep -q "^FAIL $$name" $(LAYOUT_DIR)/check_floorplan_bad.log || { echo "not detected: $$name"; exit 1; }; \
 	done
-	! DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) FROZEN_OUTLINE=tests/cases/floorplan_bad/outline.tcl \
+	! DEF=$(LAYOUT_DIR)/placed.def NETLIST=$(NETLIST) SPARE_LIST=$(LAYOUT_DIR)/spares.txt \
+	  FROZEN_OUTLINE=tests/cases/floorplan_bad/outline.tcl \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_outline_bad.log 2>&1
 	grep "^FAIL utilisation" $(LAYOUT_DIR)/check_outline_bad.log
 
@@ -172,21 +175,28 @@ check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 # The final revision also compares its pins with the base's (BASE_PIN_LIST).
 check-routed: $(LAYOUT_DIR)/13_finish.odb
 	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) PIN_LIST=$(LAYOUT_DIR)/pins.txt \
-	  openroad -no_splash -exit scripts/check_floorplan.tcl
+	  SPARE_LIST=$(LAYOUT_DIR)/spares.txt openroad -no_splash -exit scripts/check_floorplan.tcl
 
-# One signal net gets an M7 segment inside a corridor and one pin moves by a track, and the
-# check must fail on both, the pins compared with those of the undamaged block.
+# One signal net gets an M7 segment inside a corridor, one pin moves by a track and three spares
+# are damaged as in the placed case. The check must fail on each of them, the pins compared with
+# those of the undamaged block.
 check-routed-bad: $(LAYOUT_DIR)/13_finish.odb
 	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def BAD_DEF=$(LAYOUT_DIR)/routed_bad.def \
 	  openroad -no_splash -exit tests/cases/routed_bad/damage.tcl > $(LAYOUT_DIR)/routed_bad.log 2>&1
 	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) PIN_LIST=$(LAYOUT_DIR)/pins_undamaged.txt \
+	  SPARE_LIST=$(LAYOUT_DIR)/spares.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_routed_undamaged.log 2>&1
 	! DEF=$(LAYOUT_DIR)/routed_bad.def NETLIST=$(NETLIST) BASE_PIN_LIST=$(LAYOUT_DIR)/pins_undamaged.txt \
+	  SPARE_LIST=$(LAYOUT_DIR)/spares.txt \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_routed_bad.log 2>&1
-	grep -E "^FAIL (corridor_wires|pins_as_base)" $(LAYOUT_DIR)/check_routed_bad.log
-	for name in corridor_wires pins_as_base; do \
+	grep -E "^FAIL (corridor_wires|pins_as_base|spare_cells|spare_ties)" $(LAYOUT_DIR)/check_routed_bad.log
+	for name in corridor_wires pins_as_base spare_cells spare_ties; do \
 	  grep -q "^FAIL $$name" $(LAYOUT_DIR)/check_routed_bad.log || { echo "not detected: $$name"; exit 1; }; \
 	done
+
+# Cell area by tile of the spare grid and the spare groups nearest to each unit, on the placed block.
+spare-density: $(LAYOUT_DIR)/8_place.odb
+	DEF=$(LAYOUT_DIR)/placed.def openroad -no_splash -exit scripts/spare_density.tcl | grep -E '^(tiles|unit) '
 
 # CLOCK REPORT
 # Skew and insertion delay of both clocks at each corner, from the routed and extracted block.

@@ -10,8 +10,10 @@ foreach clock {clk hclk} {
   }
 }
 
+# Spare flops stay off the clocks and the chains until a change uses them.
 set unclocked [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain [$inst getName]] ? [$inst getName] : [continue]}
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] &&
+    ![dict exists $domain [$inst getName]] ? [$inst getName] : [continue]}
 }]
 if {[llength $unclocked]} {
   error "scan flops on neither clock: [lrange $unclocked 0 9]"

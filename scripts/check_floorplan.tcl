@@ -300,6 +300,192 @@ foreach term [$block getBTerms] {
 result [expr {!$wire_intruders && ![llength $pin_intruders]}] corridor_wires \
   "$wire_intruders signal shapes or vias on M7 in the corridors, $blocked of them inside the blockages, nets: [listing [dict keys $crossing_nets]], pins: [listing $pin_intruders]"
 
+# SPARE CELLS
+# The list written at placement gives each spare's master and lower-left corner. Without it the
+# block cannot be compared, so spare_cells fails.
+set listed {}
+set list_fault ""
+if {![info exists ::env(SPARE_LIST)]} {
+  set list_fault "no SPARE_LIST given"
+} elseif {[catch {set handle [open $::env(SPARE_LIST)]; set text [read $handle]; close $handle} message]} {
+  set list_fault "SPARE_LIST $::env(SPARE_LIST) not readable ([string trim [lindex [split $message :] end]])"
+} elseif {[string trim $text] eq ""} {
+  set list_fault "SPARE_LIST $::env(SPARE_LIST) is empty"
+} else {
+  foreach line [split [string trim $text] "\n"] {
+    if {[scan $line "%s %s %f %f" name master x y] != 4} {
+      set list_fault "SPARE_LIST line not understood: $line"
+      break
+    }
+    dict set listed $name [list $master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+}
+
+# Spares, areas and cell centres
+set spares {}
+set spare_area 0
+set cell_area 0
+set placed_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    dict set spares $name $inst
+    incr spare_area $area
+    continue
+  }
+  incr cell_area $area
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  lappend placed_cells $name [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+set differing {}
+dict for {name entry} $listed {
+  lassign $entry master x y
+  if {![dict exists $spares $name]} {
+    lappend differing $name:missing
+    continue
+  }
+  set inst [dict get $spares $name]
+  if {[[$inst getMaster] getName] ne $master} { lappend differing $name:resized }
+  set box [$inst getBBox]
+  if {[$box xMin] != $x || [$box yMin] != $y} { lappend differing $name:moved }
+}
+foreach name [dict keys $spares] {
+  if {![dict exists $listed $name]} { lappend differing $name:unlisted }
+}
+set types {}
+dict for {name inst} $spares {
+  dict incr types [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
+}
+set mix [join [lmap {type count} [lsort -stride 2 -index 1 -integer -decreasing $types] { string cat $type " " $count }] ", "]
+if {$list_fault eq ""} {
+  set detail "[dict size $spares] in the block against [dict size $listed] listed, differing: [listing $differing]"
+} else {
+  set detail "$list_fault, [dict size $spares] in the block"
+}
+result [expr {$list_fault eq "" && ![llength $differing]}] spare_cells \
+  "$detail, by cell: [expr {$mix eq "" ? "none" : $mix}]"
+
+# Groups
+proc group_of {name} {
+  expr {[regexp {^(spare_\d+_\d+)_} $name -> group] ? $group : ""}
+}
+proc is_tie {inst} {
+  string match TIELO* [[$inst getMaster] getName]
+}
+set groups {}
+dict for {name inst} $spares {
+  set group [group_of $name]
+  if {$group eq ""} continue
+  set box [$inst getBBox]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] left bottom right top
+    dict set groups $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Ties
+# A tie drives inputs of other spares in its own group and nothing else. Every other spare has
+# each input on one of those ties and its outputs open.
+set miswired {}
+dict for {name inst} $spares {
+  set group [group_of $name]
+  set tie [is_tie $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin $name/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {[$iterm isInputSignal]} { lappend miswired $pin }
+      continue
+    }
+    set others [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : $other} }]
+    if {$group eq "" || [llength [$net getBTerms]]} {
+      lappend miswired $pin
+    } elseif {[$iterm isInputSignal]} {
+      set drivers [lmap other $others { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+      set driver [lindex $drivers 0]
+      if {[llength $drivers] != 1 || ![is_tie $driver] || [group_of [$driver getName]] ne $group} { lappend miswired $pin }
+    } elseif {$tie} {
+      foreach other $others {
+        set load [$other getInst]
+        if {![$other isInputSignal] || [is_tie $load] || [group_of [$load getName]] ne $group} {
+          lappend miswired $pin
+          break
+        }
+      }
+    } elseif {[llength $others]} {
+      lappend miswired $pin
+    }
+  }
+}
+result [expr {[dict size $spares] && ![llength $miswired]}] spare_ties \
+  "[dict size $spares] spares in [dict size $groups] groups, pins wired outside their group's ties: [listing $miswired]"
+
+set share [expr {$cell_area ? 100.0 * $spare_area / $cell_area : 0.0}]
+result [expr {$share >= 1.0 && $share <= 2.0}] spare_area [format "%.1f um2 of spares over %.1f um2 of standard cells, %.2f%%, allowed 1%% to 2%%" \
+  [expr {$spare_area / double($dbu * $dbu)}] [expr {$cell_area / double($dbu * $dbu)}] $share]
+
+# Reach
+# Every placed cell has a group centre within 40 um, Manhattan. The cells are sorted into 10 um
+# buckets, and each bucket keeps only the groups that can be nearest to some point inside it.
+set centres {}
+dict for {group box} $groups {
+  lassign $box left bottom right top
+  lappend centres $group [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]
+}
+proc bucket_groups {centres left bottom right top} {
+  set bound Inf
+  foreach {group x y} $centres {
+    set distance [expr {max(abs($x - $left), abs($x - $right)) + max(abs($y - $bottom), abs($y - $top))}]
+    if {$distance < $bound} { set bound $distance }
+  }
+  set near {}
+  foreach {group x y} $centres {
+    if {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top) <= $bound} { lappend near $group $x $y }
+  }
+  return $near
+}
+set reach [expr {40.0 * $dbu}]
+set bucket [expr {10.0 * $dbu}]
+set candidates {}
+set worst -1.0
+set worst_cell ""
+set far {}
+foreach {name x y} $placed_cells {
+  set column [expr {int(floor(($x - [$core xMin]) / $bucket))}]
+  set line [expr {int(floor(($y - [$core yMin]) / $bucket))}]
+  if {![dict exists $candidates $column $line]} {
+    set left [expr {[$core xMin] + $column * $bucket}]
+    set bottom [expr {[$core yMin] + $line * $bucket}]
+    dict set candidates $column $line [bucket_groups $centres $left $bottom [expr {$left + $bucket}] [expr {$bottom + $bucket}]]
+  }
+  set best Inf
+  foreach {group gx gy} [dict get $candidates $column $line] {
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$distance < $best} { set best $distance }
+  }
+  if {$best > $worst} {
+    set worst $best
+    set worst_cell $name
+  }
+  if {$best > $reach} { lappend far [list [plain $name] $best] }
+}
+set far [lmap entry [lsort -real -decreasing -index 1 $far] { lindex $entry 0 }]
+if {[dict size $groups]} {
+  set detail [format "%d groups, worst %.1f um at %s" [dict size $groups] [um $worst] [plain $worst_cell]]
+} else {
+  set detail "no spare groups"
+}
+result [expr {[dict size $groups] && ![llength $far]}] spare_reach "$detail, [llength $far] cells beyond 40 um: [listing $far]"
+
 # SCAN CHAINS
 # Each chain runs from scan_in[i] to scan_out[i] through SI and QN, buffers and inverters
 # allowed, and holds flops of one clock: chains 0 to 14 clk, chain 15 hclk.
@@ -327,7 +513,18 @@ proc loads_through_buffers {net {inverted 0}} {
   foreach term [$net getBTerms] { lappend found [list port $term $inverted] }
   return $found
 }
-set scan_flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+# Spare flops are scan flops off the chains and off the clock, with SE tied low. Only those
+# both named and listed as spares are left out.
+set spare_flops 0
+set scan_flops [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* $name] && [dict exists $listed $name]} {
+    incr spare_flops
+    continue
+  }
+  set name
+}]
 set visited {}
 set lengths {}
 set chain_faults {}
@@ -361,7 +558,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
 set outside [expr {[llength $scan_flops] - [dict size $visited]}]
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-result [expr {![llength $chain_faults] && !$outside}] scan_chains "[dict size $visited] flops in 16 chains, $outside outside, faults: [listing $chain_faults]"
+result [expr {![llength $chain_faults] && !$outside}] scan_chains "[dict size $visited] flops in 16 chains, $outside outside, $spare_flops spare flops left out, faults: [listing $chain_faults]"
 result [expr {$longest - $shortest <= max(2, 0.02 * $longest)}] scan_balance "clk chains $shortest to $longest flops"
 
 # No chain ends on a flop whose D comes from the other clock.
@@ -392,10 +589,11 @@ set enables [lmap load [loads_through_buffers [[$block findBTerm scan_en] getNet
 }]
 set gates [llength [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
 result [expr {![llength $other_flops] && [llength $enables] == [llength $scan_flops] + $gates}] scan_enable \
-  "[llength $enables] SE pins on scan_en for [llength $scan_flops] scan flops and $gates clock gates; flops without scan: [listing $other_flops]"
+  "[llength $enables] SE pins on scan_en for [llength $scan_flops] scan flops and $gates clock gates, $spare_flops spare flops left out; flops without scan: [listing $other_flops]"
 
 # THRESHOLDS
-# Fillers and taps have no function and are not counted.
+# Fillers and taps have no function and are not counted. Spares are cells of the block and
+# count like any other.
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

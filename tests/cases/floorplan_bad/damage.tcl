@@ -53,4 +53,18 @@ foreach iterm [$net getITerms] {
   }
 }
 
+# SPARE CELLS
+# In the first spare group, a NAND2 moves right by one site, a NOR2 is removed and an
+# inverter's open output joins the net of a view data input.
+set group [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^(spare_\d+_\d+)_tie0$} [$inst getName] -> group] ? $group : [continue]}
+}]] 0]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set inst [$block findInst ${group}_nand2x1_0]
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {[[$inst getBBox] xMin] + $site}] [[$inst getBBox] yMin]
+$inst setPlacementStatus FIRM
+odb::dbInst_destroy [$block findInst ${group}_nor2x1_0]
+[[$block findInst ${group}_invx2_0] findITerm Y] connect [[$block findBTerm {s_view_tdata[1]}] getNet]
+
 write_def $::env(BAD_DEF)

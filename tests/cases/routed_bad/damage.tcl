@@ -56,4 +56,19 @@ odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
 $pin setPlacementStatus FIRM
 puts "moved s_view_tdata\[0\] by [expr {$shift / 1000.0}] um"
 
+# SPARE CELLS
+# In the first spare group, a NAND2 moves right by one site, a NOR2 is removed and an
+# inverter's open output joins the net of a view data input.
+set group [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[regexp {^(spare_\d+_\d+)_tie0$} [$inst getName] -> group] ? $group : [continue]}
+}]] 0]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set inst [$block findInst ${group}_nand2x1_0]
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {[[$inst getBBox] xMin] + $site}] [[$inst getBBox] yMin]
+$inst setPlacementStatus FIRM
+odb::dbInst_destroy [$block findInst ${group}_nor2x1_0]
+[[$block findInst ${group}_invx2_0] findITerm Y] connect [[$block findBTerm {s_view_tdata[1]}] getNet]
+puts "moved ${group}_nand2x1_0, removed ${group}_nor2x1_0, ${group}_invx2_0 drives s_view_tdata\[1\]"
+
 write_def $::env(BAD_DEF)
