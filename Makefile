@@ -107,7 +107,7 @@ $(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb,flow/spares.tcl))
 $(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb,flow/scan_domains.tcl))
 $(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
-$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl))
+$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl))
 $(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
 $(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/11_route.odb))
 $(eval $(call stage,13_finish,finish,$(LAYOUT_DIR)/12_eco.odb))
@@ -200,6 +200,7 @@ spare-density: $(LAYOUT_DIR)/8_place.odb
 
 # CLOCK REPORT
 # Skew and insertion delay of both clocks at each corner, from the routed and extracted block.
+# With both revisions built, the base's report also prints the two side by side.
 clock-report: $(LAYOUT_DIR)/13_finish.odb
 	for corner in slow fast; do \
 	  CORNER=$$corner DEF=$(FINAL_DIR)/$(DESIGN_TOP).def openroad -no_splash -exit scripts/clock_report.tcl \
@@ -207,6 +208,10 @@ clock-report: $(LAYOUT_DIR)/13_finish.odb
 	  grep -E '^(clk|hclk) ' $(LAYOUT_DIR)/clock_report_$$corner.log > $(LAYOUT_DIR)/clock_report_$$corner.txt; \
 	done
 	cat $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_fast.txt
+	if [ "$(BUILD)" = build/flow ] && [ -f $(FINAL_BUILD)/layout/13_finish.odb ]; then \
+	  $(MAKE) final-clock-report > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -5 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }; \
+	  tclsh scripts/clock_compare.tcl $(LAYOUT_DIR) $(FINAL_BUILD)/layout; \
+	fi
 
 # Shape of the clock trees on the finished block: stages to each sink, cells by stage, leaf nets.
 clock-shape: $(LAYOUT_DIR)/13_finish.odb

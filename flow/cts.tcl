@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(FLOW_DIR)/clock_trunk.tcl
+
 # CLOCK TREE
 # The skew bound keeps the builder from spending skew on data paths. Without copies of the
 # clock gates, every gate sat about 230 ps ahead of its registers and its enable missed setup
@@ -33,7 +35,7 @@ proc tree_nets {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend found {*}[tree_nets [$output getNet]]
@@ -91,6 +93,8 @@ foreach entry $macro_clock_pins {
   for {set level 1} {$level < $macro_tap_levels} {incr level} {
     set upper [driver_of [[$tap findITerm A] getNet]]
     if {$upper eq "NULL" || ![regexp {^BUF} [[[$upper getInst] getMaster] getName]]} break
+    # Never onto the trunk, whose long wires would carry the macro's load to a whole quarter.
+    if {[regexp {^h?clk_(trunk|tap)_} [[$upper getInst] getName]]} break
     set tap [$upper getInst]
   }
 
@@ -112,6 +116,7 @@ foreach entry $macro_clock_pins {
 global_connect
 puts "macro clock pins hung on the tree: [llength $macro_clock_pins], by $copies buffers"
 source $::env(POST_CTS_TCL)
+source $::env(FLOW_DIR)/clock_insertion.tcl
 
 # SCAN ORDER
 # The chains are stitched again now that the leaf groups of the tree are known.

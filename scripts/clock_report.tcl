@@ -65,7 +65,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-set sinks [lsort -unique $sinks]
+# Spare flops have their clock pins tied low until a change uses them, so they are no sinks.
+set sinks [lmap pin [lsort -unique $sinks] {
+  expr {[string match spare_* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin}
+}]
 
 proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e9}
@@ -159,7 +162,7 @@ proc gate_above {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} { return [$inst getName] }
-    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
   return ""
@@ -189,6 +192,9 @@ foreach clock {clk hclk} {
   }
   lassign [spread $registers] count early late skew mean
   puts [format "%s %s registers %d insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f" $clock $corner $count $early $late $skew]
+  set sum 0.0
+  foreach entry $registers { set sum [expr {$sum + ([lindex $entry 1] + [lindex $entry 2]) / 2}] }
+  puts [format "%s %s registers_mean_ps %.1f" $clock $corner [expr {$sum / $count}]]
   set gated_means {}
   set widest {0 ""}
   dict for {gate entries} $branches {
@@ -240,6 +246,19 @@ foreach lib [[ord::get_db] getLibs] {
       }
     }
   }
+}
+set macro_pins {}
+dict for {name late} $late_of {
+  lassign [dict get $sink_pins $name] inst pin_name
+  if {[[$inst getMaster] isBlock]} { lappend macro_pins $name }
+}
+if {[llength $macro_pins]} {
+  set sum 0.0
+  foreach name $macro_pins {
+    set entry [lsearch -exact -inline -index 0 [dict get $latencies clk] $name]
+    set sum [expr {$sum + ([lindex $entry 1] + [lindex $entry 2]) / 2}]
+  }
+  puts [format "clk %s macros_mean_ps %.1f over %d clock pins" $corner [expr {$sum / [llength $macro_pins]}] [llength $macro_pins]]
 }
 if {[llength $leads]} {
   set leads [lsort -real $leads]
