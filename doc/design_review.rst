@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work, by working co
 
 Rows F1 to F6 come from a review of the final revision's specification (Coffeeberry projector slice: plan, Final revision), made before its RTL. The runs named in them belong to the final revision and are planned, so none of them is part of the base's sign-off.
 
+Rows C1 to C10 come from a review of the spare cells and the common clock structure (Coffeeberry projector slice: plan, sections Spare cells and Clock trees), made before the flow was changed for release 1.1. The reviewer worked a new control bit wired from spares, the reach from the densest logic, the insertion of a gated branch and a macro in each revision, and the hold of a scan link across taps.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -129,3 +131,53 @@ Rows F1 to F6 come from a review of the final revision's specification (Coffeebe
      - The cycle in which a set samples enable is not defined, so the host's 10-hclk rule and its margin cannot be derived or checked.
      - A set samples enable in its start cycle, six cycles before its first column in backprojection and three in forward projection, and takes the received copy ten cycles after its start. The 10-hclk rule then has 3 clk cycles of margin, and 8 with the write's own crossing.
      - the final revision's bench run ``conflicts`` (a table write and an enable change during a running backprojection set, a table written 10 hclk cycles after a clear)
+   * - C1
+     - high
+     - The south-east quarter's centre (201.7, 51.7) lies in the row of tile buffers, and moved sideways it lands in a 5 um pin channel whose rows are 0.92 um wide, narrower than the trunk's BUFx16f (1.19 um), and 20 to 45 um from the quarter's registers.
+     - Each tap stands at the centre of its quarter's sinks, and a trunk cell in a row of macros or in its channels moves above or below the row.
+     - the layout of both revisions (``flow/clock_trunk.tcl``), the sign-off placement check, ``make clock-report``
+   * - C2
+     - medium
+     - The taps are balanced at SS only. A delay buffer at a tap input that sees a slow edge over a 119 um wire adds 17 to 19 ps at SS and about 2 ps at FF, so a tap that is 20 ps early at SS stays about 10 to 20 ps early at FF, the hold corner.
+     - The builder buffers the wire from the centre to each tap (an inverter pair behind the centre buffer), so the taps see sharp edges. The plan states that the balance holds at SS and is looser at FF, and the routed spread and insertion at FF are measured.
+     - ``make clock-report`` at FF on both revisions (register spread and mean), setup and hold in the whole sign-off
+   * - C3
+     - medium
+     - The border between the northern and southern quarters runs through the merge band, so one-cycle paths from the crossbar into the merges cross taps and lose about 15 ps to derates on a non-common trunk of about 145 ps a side.
+     - None in the partition: four quarters gave the narrowest spread of the structures tried (84 ps against 104 ps with sixteen taps, run record: Spare cells and common clock trunk). The plan states the cost, and setup is met at every stage.
+     - setup at SS after the tree, after routing and in the whole sign-off of both revisions
+   * - C4
+     - medium
+     - The kit has no flop with an enable, so a new register bit with a held image and a received copy needs three feedback muxes on leaf clocks, more than one group's two AO22.
+     - A spare flop that must hold its value takes its clock from the gated net of the registers that it joins. The bit then needs three flops and four gates of one group.
+     - plan, section Spare cells (the worked case); no layout run, since no change uses the spares yet
+   * - C5
+     - medium
+     - The spare table put the held image on clk. It is on hclk, and the received copy on clk, so a clk flop sampling the live register would be an unsynchronised crossing.
+     - Table corrected: register (hclk), held-image bit (hclk), received copy (clk).
+     - plan, section Spare cells
+   * - C6
+     - medium
+     - A change that uses a spare fails our spare check (connected spare), turns a chain's inversion, and needs names for equivalence and crossings.
+     - The change takes its spares off the list in its own database and clears their don't-touch mark, the shift check takes lengths and polarity from the changed netlist, and the change's sign-off configuration names the new registers.
+     - plan, section Spare cells; no layout run, since no change uses the spares yet
+   * - C7
+     - low
+     - The reach check measures to any group, but the 12 channel groups have no flops, so a cell in the east channel has a group 6 um away and its nearest spare flop 70 um away.
+     - None in the pattern: a flop does not fit the channel rows. The plan states the 70 um.
+     - ``make check-routed`` (reach to any group)
+   * - C8
+     - low
+     - The group's row width is 14.63 um at kit widths, not 14.3 um.
+     - Figure corrected. The script takes each cell's width from the library.
+     - plan, section Spare cells
+   * - C9
+     - low
+     - The 312 spare flops are unclocked registers to the timer, and counting 2,832 RVT spares raises the number of SLVT cells that the 25% allows by about 700.
+     - The clock report leaves the spare clock pins out by name only. The plan states the SLVT effect, and the SLVT share stays far below 25%.
+     - ``make clock-report``, ``make check-routed`` (SLVT share)
+   * - C10
+     - low
+     - Where the builder drives leaf buffers straight from a tap, a macro's clock buffer would hang on the tap's input net, the far end of a 119 um trunk wire, and slow every register under that tap by about 15 ps.
+     - The macro's buffer is never hung on a trunk net, and the macros are hung before the balance and trim steps.
+     - the layout of both revisions (``flow/cts.tcl``), ``make clock-report`` (macro lead)

@@ -159,12 +159,46 @@ Clocks and resets
 
 ``hclk`` drives only ``ahb_regs``. The register image crosses to ``clk`` by a toggle handshake through two-flop synchronisers with the data held (a qualified crossing): the hclk side toggles ``req`` with the control image held, the clk side takes the image, copies its status words into a held image and toggles ``ack``, and the hclk side copies the status on ``ack``. The hclk side starts the next transfer at once, so the image is refreshed continuously, and it changes the held image only after the acknowledge.
 
-The tree of ``clk`` enters at the south centre and is built over the registers and clock gates, with copies of the gates near their registers. The macro clock pins are taken off the net for the build and hung on the tree afterwards: each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, through a buffer of its own beside that tree buffer. Its clock then arrives between 1 ps after and 16 ps before the registers that drive its inputs at SS (clean-checkout build of commit 0007c1d), which covers most of the 50 ps of hold that the macro pins ask for. ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro.
-
 - ``rst_n`` is released through ``reset_sync`` on ``clk``, and control registers use the synchronised reset synchronously. Only ``reset_sync`` has asynchronous-clear flops, outside the scan chains. Data registers have no reset.
 - ``hresetn`` is used directly by ``ahb_regs`` as a synchronous reset, so a transfer in the first cycle after release is taken.
 - Neither reset acts in the other domain as a reset. Each side publishes an ``alive`` flag, which crosses through a synchroniser. While the core's flag is low the hclk side holds ``req`` at 0 and marks the status stale. While the fabric's flag is low the clk side holds ``ack`` at 0 and follows ``req`` without taking it. The first transfer after either reset therefore carries the whole image.
 - Minimum lengths: ``rst_n`` 16 ``clk`` and 8 ``hclk`` cycles, ``hresetn`` 8 ``hclk`` and 8 ``clk`` cycles. They cover the synchroniser (2 cycles), the clock-gate latch, the clearing of the pipeline valids, and the round trip of the alive flags, which must finish within the reset so that no transfer is in flight when the other side comes back.
+
+Clock trees
+~~~~~~~~~~~
+
+Both revisions have the same clock structure, so the chip's top can balance its clock to one insertion whichever revision it places. The trunk of each clock is built by the flow from the floorplan (``flow/clock_trunk.tcl``), and the tree builder only builds the leaves below the trunk's taps.
+
+- ``clk`` enters at the south centre. A root buffer beside the pin drives a buffer at the centre of the core, about 100 um north, which drives four taps, one for each quarter of the core (134 x 103 um). A tap stands at the centre of its quarter's sinks, and out of the rows of macros, since the tile buffers fill most of the south-east quarter. The view registers above the bank row belong to the two northern taps and the tile stream registers to the eastern ones. The border between the southern and northern quarters runs through the band of merge accumulators under the bank row, so many one-cycle paths from the crossbar into the merges cross it. They share only the root and the centre buffer, and the derates on the rest cost them about 15 ps against a path inside one quarter.
+- Every register and clock gate on ``clk`` is moved to the tap of its quarter before the builder runs. A clock gate whose registers lie in several quarters gets a copy in each of them, placed at the centre of its registers there, with the same enable and test enable. A gated branch is then as local as the rest of its quarter, and the builder balances it against the quarter's ungated registers.
+- The trunk cells are BUFx16f, placed by the script and kept from every later step. A point that falls on a macro moves sideways past the macro's nearer edge. The builder adds an inverter pair after the centre buffer, because the wire to a tap is long.
+- The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. The macros are hung before the balance and trim steps below, which therefore see their load. That lead covers most of the 50 ps of hold that the macro pins ask for.
+- ``hclk`` has a root buffer beside its pin and one tap at the centre of its registers, which stand together by the AHB-Lite pins. Its registers and clock gates move to the tap.
+
+Sixteen taps in two steps of four were tried first. They gave 104 ps between the earliest and the latest register at the tree step (derated, layout timer) against 84 ps with four taps, because more of the one-cycle paths then cross a border that only the root and the centre buffer share. With the builder alone (the tree of release 1.0) the final revision's registers sat one stage deeper than the base's.
+
+After the builder, two steps bring the insertion to a stated value (``flow/clock_insertion.tcl``). First, a tap whose registers arrive more than 12 ps before the latest tap's gets delay buffers at its input. Then the root takes delay buffers at its input, and its own size is chosen from BUFx8 to BUFx24, until the mean late arrival of the clock's registers at SS, with the placement's wire estimate, is nearest to the target below. These delays are common to every sink of their clock and add no skew. The targets lie a few picoseconds above the later revision's own insertion, so each revision takes only the delay that it lacks. A third step does the same for a clock gate whose registers arrive more than 12 ps before the mean of its tap's registers, since the builder may leave one gated branch a stage shallower than the next, which costs hold buffers between them.
+
+The steps are set at SS. At FF a delay buffer adds about half of its SS delay, while the branches that it balances differ by wire as well as cells, so the balance at FF is looser than at SS. The routed figures at both corners come from ``make clock-report`` (table below), and the root trim adds at most a few picoseconds of spread, since its delay is common.
+
+.. list-table:: Insertion, mean over the registers (targets in ``flow/clock_insertion.tcl``, routed figures from ``make clock-report`` on the layouts of commit 01b9a3f, base and final)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - clock
+     - built to (tree step, SS, wire estimate)
+     - routed and extracted, SS
+     - routed and extracted, FF
+   * - ``clk``
+     - 392 ps
+     - 352 ps within 7.5 ps (348.9 and 354.6 ps)
+     - 200 ps within 7.5 ps (201.1 and 198.6 ps)
+   * - ``hclk``
+     - 206 ps
+     - 181 ps within 7.5 ps (182.7 and 179.9 ps)
+     - 99 ps within 7.5 ps (98.1 and 100.0 ps)
+
+Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the common delay moves the port timing with the clock.
 
 Scan
 ----
@@ -220,6 +254,81 @@ The outline follows from the base netlist: standard cells counted as the scan fl
 - Four M7 routing blockages run the full die height and add up to one third of the core width. They are placed where a global route without them shows the least vertical demand (``make corridors``). No supply shape, via or signal wire lies in them, so the supply crosses them on M6.
 
 We give the placer no region. In the routed block of the flow at commit 7ef33f5 (``make unit-picture``, picture ``doc/units.png``) the lanes fill the south of the core west of the tile buffers, with the crossbar among them, and geometry lies in the north-east below row banks 12 to 15, about 110 um east and 95 um north of the lanes it feeds. The merge accumulators form one band 40 to 70 um below the bank row over the western half of the core. Only merges 2, 6 and 7 lie within 10 um of their own bank in x, and merges 8 to 15 sit 39 to 165 um west of theirs (merge 12 at x = 32 um, its bank at 197 um), with the wrapper cells of their banks pulled west as well. The view units and slices lie along and below the bank row by the view pins, the tile units and slices beside the tile buffers and the east edge, the AHB-Lite slave, register crossing and counters in the south-west corner by their pins, and the sequencer beside the merge tracker between geometry and the merge band. We tried regions that hold merge ``b``, with and without bank ``b``'s wrapper, to a column under bank ``b``, and one that holds geometry to the west edge (run record: Placement by unit and placement guides). The columns made placement repair end at -623 ps and -322 ps against +9.1 ps without them, and the geometry region at -5.8 ps. The one-cycle paths run between the lanes, the crossbar, the merges and the wrappers' registers, while the macro side of each wrapper is registered at both ends and keeps 120 ps or more of setup slack, so the placer keeps the merges beside the lanes and spends the distance on the macro paths. The flow therefore gives no unit a placement guide.
+
+Spare cells
+~~~~~~~~~~~
+
+Once the base layers are fixed, a functional fix or a timing repair can only be made in metal, so both revisions carry the same pattern of unused cells for it (``flow/spares.tcl``). The mix of a group follows from the changes that this block can be expected to need:
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - cell
+     - count
+     - use
+   * - SDFHx1
+     - 4
+     - a new control bit: its AHB-Lite register (hclk), its bit in the held image (hclk) and its received copy (clk), or two flops of a synchroniser where a bit needs a crossing of its own
+   * - AO22x1
+     - 2
+     - the bit's read-back into the AHB-Lite read mux, or a data bit muxed with another
+   * - AND2x2, OR2x2
+     - 2 each
+     - an address decode, or a term added to a start or enable condition
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - a gate added in a control path, or a condition inverted
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - a condition with a reset or an override in one gate
+   * - XOR2x2
+     - 2
+     - a data bit or a polarity inverted under control
+   * - INVx2
+     - 3
+     - a select or a level inverted
+   * - BUFx2
+     - 3
+     - hold repair on a rewired net
+   * - BUFx4f
+     - 2
+     - slew repair on a rewired net that runs to the next group
+   * - TIELOx1
+     - 4
+     - the group's ties, each to a quarter of its inputs
+
+A group is 32 cells, 3.95 um2 of area and 14.63 um of row width. The groups stand on a grid with a pitch of 24 um in both directions, starting 12 um inside the core, which puts a group within 24 um (Manhattan) of any point between four of them. The flow places them after global placement, so that legalisation, timing-driven repair and the tree work around them: each group takes free sites in the rows nearest to its grid point, in a window 7.56 um wide centred on it, and is fixed there. Sites are found by query of the rows, the taps and the macros. A grid point inside a macro or in a pin channel of the bank row gets no group. The rows in the tile buffers' pin channels are 0.92 um wide, narrower than a flop, so a group there holds the cells that fit and no flops. This gives 90 groups (78 with flops) and 2,832 cells in both revisions.
+
+Global placement spreads the logic at a target density of 0.60, so outside the macros the cell density is nearly even, and an even grid follows it. On the placed base revision (``make spare-density``) the cell area per 24 um tile of the core, macros and channels left out, has a median of 53.5% and a maximum of 61.3% of the tile, and only tiles at the core's edge fall far below that (12.4% at least). Every dense unit has several groups nearest to its cells: 26 for the lanes, 34 for the merge accumulators, 25 for geometry, 50 for the stream units and 4 for the AHB-Lite slave and the register crossing.
+
+- Every input of a spare, the flops' clock, scan input and scan enable included, goes low through one of its group's tie cells, and every output is left open. A spare flop is on no clock and in no chain, so it draws no clock power and shifts nothing.
+- The kit has no flop with an enable. A spare flop that must hold its value takes its clock from the gated net of the registers that it joins (the CTRL write gate for a register bit, the transfer gates of the held image and the received copy), so that it needs no feedback mux. Otherwise it takes the nearest leaf net of its own clock that no gate stops. It can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
+- A bit with its register, held-image bit, received copy, read-back (AO22), decode (AND2) and reset term (AND2 or NOR2) takes three flops and four gates of one group, so one group serves it. The 12 groups in the tile buffers' channels have no flops, so the flops nearest to the channels' cells are those in the rows above the tile buffers, up to 70 um away.
+- The spares are placed fixed and are marked don't-touch after wiring, so detailed placement, repair, the tree builder, hold repair and the ECO stage neither move, size, buffer nor remove them. The scan stitch and reorder take flops by their clock domain, and the domain script leaves the spare flops out by name.
+- Every spare is named ``spare_CC_LL_CELL_N`` (grid column, grid line, cell, index) and its ties ``spare_CC_LL_tieN``, so a change finds the nearest group by query (``get_cells spare_*``) or from the list that the flow writes beside the database (``spares.txt``, name, cell and place).
+- Our floorplan check (``make check-floorplan``, ``make check-routed``) counts the spares by cell type against that list and fails when one is missing, moved, resized or connected to anything but its ties. It also measures the spare area against the standard-cell area (fillers, taps and spares not counted), which must lie between 1% and 2%, and the distance from every placed cell to the nearest group's centre, which must be 40 um at most. The scan counts of the same check leave the spare flops out, since they are in no chain. The SLVT share counts the 2,832 spares among the cells, since they are cells of the block. They are all RVT, so they raise the number of SLVT cells that the 25% allows by about 700, which the block does not come near.
+- ``make clock-report`` leaves out the spare flops' clock pins by name, since they are tied. A change that uses spares takes them off the list in its own database, so that the check counts them as cells of the block, and it clears their don't-touch mark for its own wiring. Its sign-off configuration names the registers that they become where the equivalence or crossing checks need a name.
+
+.. list-table:: Spare area (``make check-routed`` and ``make final-check-routed`` on the layouts of commit 01b9a3f)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base
+     - final
+   * - standard-cell area without spares, fillers and taps
+     - 20,438.6 um2
+     - 22,136.2 um2
+   * - spare area and share
+     - 338.1 um2, 1.65%
+     - 338.1 um2, 1.53%
+   * - farthest cell from a group's centre
+     - 29.9 um
+     - 29.9 um
+   * - core taken by standard cells and macros, without and with the spares
+     - 54.9%, 55.5%
+     - 58.0%, 58.6%
 
 RTL freeze
 ----------

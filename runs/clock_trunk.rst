@@ -1,0 +1,146 @@
+Spare cells and common clock trunk
+==================================
+
+Release 1.0 left two things open for a chip that will take up the final revision after the base layers are fixed: the block had no spare cells, and the final revision's clock insertion was not the base's. ``make clock-report`` on a rebuild of commit f070372 (the release 1.0 flow, same figures as the release run) gave a mean of 308.7 ps over all ``clk`` sinks at SS in the base and 424.8 ps in the final revision, and 98.7 ps and 175.6 ps for ``hclk``. The final revision's tree builder had cut its registers into smaller leaf groups with one stage more. We added a spare pattern and a trunk that the flow builds the same way in both revisions (plan, sections Spare cells and Clock trees), and ran both revisions side by side from global placement on (``make -j 2 finish final-finish THREADS=7``, then ``make clock-report``). All layout runs below were made in this session's working tree, after commit f070372; the committed flow is the one of the last row of each table.
+
+Spares
+------
+
+The first pattern put a group on every point of a 24 um grid outside the macros. Three faults showed in the first runs and were mended in ``flow/spares.tcl``:
+
+- Groups placed over the rows of the tile buffers' pin channels fell outside the rows (``DPL-9522``, 277 cells), since the rows there are only 0.92 um wide. Free sites are now found in the row segments, and a group in such a row keeps only the cells that fit, which leaves out the four flops.
+- A group on a grid point inside a bank's pin channel found no room in 40 rows and stopped the stage. Those points now get no group: no logic sits between the banks.
+- The database refuses to rewire a cell marked don't-touch, so the mark is set after the ties are wired.
+
+The pattern now gives 90 groups, 78 with flops, and 2,832 cells. The floorplan check counts them on the routed blocks:
+
+.. code-block:: text
+
+   base   PASS spare_area   338.1 um2 of spares over 20438.6 um2 of standard cells, 1.65%, allowed 1% to 2%
+   base   PASS spare_reach  90 groups, worst 29.9 um at input16646, 0 cells beyond 40 um: none
+   final  PASS spare_area   338.1 um2 of spares over 22136.2 um2 of standard cells, 1.53%, allowed 1% to 2%
+   final  PASS spare_reach  90 groups, worst 29.9 um at input15730, 0 cells beyond 40 um: none
+
+With the spares, placement repair of the base ended with one path at -25.9 ps (``u_view_rx.stage_beat[2]`` into a bank wrapper, 15 cells) where the same stage without spares ended at +9.1 ps. The tree stage's repair closes it. The sign-off's structure and equivalence checks pass on the base block with the spares (``signoff run --only structure,equiv``), the spare flops having their clocks tied.
+
+Trunk
+-----
+
+Every trial below ran the tree stage from the same placed databases of the two revisions. Figures are those of the layout timer at the tree step (SS, placement wire estimate): the builder's latency report, the spread that it reports between registers with derates (``CTS-0928``), and setup after the stage's repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - structure
+     - base latency, spread, setup
+     - final latency, spread, setup
+     - outcome
+   * - builder alone (release 1.0 flow)
+     - 339.0 to 359.1, 78.5, +12.1 ps
+     - 410.9 to 426.5, 76.8, +0.2 ps
+     - final one stage deeper
+   * - root and centre buffer, builder below
+     - 352.0 to 372.8, 79.5
+     - 403.5 to 424.1, 83.6
+     - final still one stage deeper
+   * - H-tree to 16 taps, gate copies per tile
+     - 367.8 to 402.3, 103.6, -28.8 ps
+     - 369.8 to 397.8, 87.7
+     - equal, but 60 ps between neighbouring taps' registers on the geometry paths
+   * - 4 taps without gate copies
+     - 510.7 to 521.0, 84.7, -52.0 ps
+     - not run
+     - gated branches reached across quarters
+   * - 4 taps with gate copies
+     - 347.2 to 372.8, 84.2, +1.8 ps
+     - 365.1 to 388.0, 82.2, +1.7 ps
+     - equal within 20 ps before trimming
+   * - same, with the gate balance (kept)
+     - 84.2, +0.9 ps
+     - 82.2, +1.7 ps
+     - 4,064 hold buffers at the tree step in the base, against 4,228
+   * - same, tree builder's skew bound 25 ps
+     - 380.4 to 402.5, 86.7, -34.3 ps
+     - not run
+     - worse
+   * - same, trunk cells moved out of the macro rows
+     - 78.3, -29.2 ps
+     - 74.4, +2.0 ps
+     - base setup lost on geometry paths
+   * - same, and taps at their sinks' centre
+     - -32.9 ps
+     - +3.0 ps
+     - base setup lost on geometry paths
+
+The first trunk stopped with no tree for ``clk`` at all (``CTS-0010``, 0 sinks): moving the sinks to the taps also moved the root buffer's own input. Two more faults came from names. The tree walk that hangs the macros stopped at the builder's ``CKINVDC`` inverter behind the centre buffer and found no leaves in the base, and nets named like their driving cells made the extracted SPEF unreadable for those nets (``STA-1652``, pin ``clk_tap_1_1:107`` not found), so trunk nets now end in ``_out``.
+
+The kept structure has four taps with a copy of each clock gate in each quarter where it has registers. After the builder, a gate balance (gates more than 12 ps early against their tap), a tap balance and a trim at each root bring the mean register insertion to 392 ps for ``clk`` and 206 ps for ``hclk`` at the tree step. The trim took the base's ``clk`` from 365.0 to 391.4 ps (one delay buffer and a BUFx16f root) and its ``hclk`` from 129.3 to 203.1 ps (two delay buffers and a BUFx8 root); the final revision needed no delay buffer (390.2 and 206.1 ps with BUFx10 roots). A gate threshold of 6 ps instead of 12 ps padded 6, 15, 41 and 44 gates in four rounds and pushed the insertion over the target, so 12 ps is kept.
+
+Results
+-------
+
+``make clock-report`` on the routed and extracted blocks of the kept flow, both revisions side by side (registers alone, macros alone):
+
+.. code-block:: text
+
+   figure                          base     final    final - base
+   clk slow registers_mean_ps      348.9    354.6    +5.7
+   hclk slow registers_mean_ps     182.7    179.9    -2.8
+   clk slow macros_mean_ps         343.6    352.4    +8.8
+   clk fast registers_mean_ps      201.1    198.6    -2.5
+   hclk fast registers_mean_ps      98.1    100.0    +1.9
+   clk fast macros_mean_ps         195.2    196.2    +1.0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - base, release 1.0
+     - base, trunk
+     - final, release 1.0
+     - final, trunk
+   * - clk registers at SS, min to max, derated (spread)
+     - 273.9 to 353.5 (79.6)
+     - 303.6 to 419.1 (115.5)
+     - 373.9 to 489.6 (115.7)
+     - 311.0 to 400.8 (89.8)
+   * - hclk registers at SS (spread)
+     - 89.7 to 108.2 (18.5)
+     - 168.6 to 197.2 (28.6)
+     - 157.0 to 194.6 (37.6)
+     - 157.8 to 202.3 (44.5)
+   * - macro lead over their registers at SS
+     - -1.2 to 16.2 ps
+     - -2.9 to 19.2 ps
+     - 12.3 to 44.9 ps
+     - 5.4 to 16.8 ps
+   * - hold buffers (tree stage and ECO)
+     - 4,467
+     - 5,195
+     - 7,622
+     - 4,928
+   * - setup / hold after the tree's repair (layout timer)
+     - +12.1 / +15.0 ps
+     - +0.9 / +15.0 ps
+     - +0.2 / +15.0 ps
+     - +1.7 / +15.0 ps
+   * - setup / hold routed, before the ECO
+     - +10.6 / -1.5 ps
+     - -11.6 / -10.8 ps
+     - -16.8 / -0.0 ps
+     - -3.0 / -1.9 ps
+   * - setup / hold after the ECO, extracted (``13_finish.log``)
+     - +10.6 / +12.7 ps
+     - +3.8 / +12.8 ps
+     - +5.1 / +9.8 ps
+     - +5.0 / +14.1 ps
+
+The two revisions now arrive within 6 ps of each other on their registers and within 9 ps on their macros, at both corners, where release 1.0 had them 116 ps and 77 ps apart. The final revision gained on every clock figure. The base lost:
+
+- Its register spread at SS grew from 79.6 to 115.5 ps, and the final's is 89.8 ps, both above the 79.6 ps that the trunk was meant to keep. The extremes are a tile stream register in the south-east quarter (303.6 ps) and geometry's beat-gate registers in the north-east (419.1 ps). At the tree step the spread was 84.2 ps, so most of the growth comes with routing and extraction, which the balance and trim steps do not see.
+- Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before in release 1.0.
+- It takes 5,195 hold buffers against 4,467. By what they end on, register data pins take 1,363 against 714, most of the increase on geometry (427 against 183), the tile input stream (375 against 165) and the lanes and merges (154 against 12). Scan inputs take 330 against 375.
+
+These three stay open. The gate balance took the base's hold buffers from 5,633 to 5,195 in the whole flow, at +0.9 ps of setup after the tree against +1.8 ps without it. It does not act on the spread that routing adds. An ECO step that balances the taps and gates again on the extracted block was not tried, and neither was a tree with more than four taps that follows the units rather than the quarters.
