@@ -134,7 +134,7 @@ Rows C1 to C10 come from a review of the spare cells and the common clock struct
    * - C1
      - high
      - The south-east quarter's centre (201.7, 51.7) lies in the row of tile buffers, and moved sideways it lands in a 5 um pin channel whose rows are 0.92 um wide, narrower than the trunk's BUFx16f (1.19 um), and 20 to 45 um from the quarter's registers.
-     - Each tap stands at the centre of its quarter's sinks, and a trunk cell in a row of macros or in its channels moves above or below the row.
+     - None in the trunk's plan. The tap moves past the west edge of the first tile buffer and detailed placement puts it on a full row at (185.9, 53.7), beside the quarter's registers. Taps at their sinks' centre, and trunk cells moved out of the macro rows, were both tried and cost the base 29 to 33 ps of setup after the tree (run record: Spare cells and common clock trunk).
      - the layout of both revisions (``flow/clock_trunk.tcl``), the sign-off placement check, ``make clock-report``
    * - C2
      - medium

@@ -169,9 +169,9 @@ Clock trees
 
 Both revisions have the same clock structure, so the chip's top can balance its clock to one insertion whichever revision it places. The trunk of each clock is built by the flow from the floorplan (``flow/clock_trunk.tcl``), and the tree builder only builds the leaves below the trunk's taps.
 
-- ``clk`` enters at the south centre. A root buffer beside the pin drives a buffer at the centre of the core, about 100 um north, which drives four taps, one for each quarter of the core (134 x 103 um). A tap stands at the centre of its quarter's sinks, and out of the rows of macros, since the tile buffers fill most of the south-east quarter. The view registers above the bank row belong to the two northern taps and the tile stream registers to the eastern ones. The border between the southern and northern quarters runs through the band of merge accumulators under the bank row, so many one-cycle paths from the crossbar into the merges cross it. They share only the root and the centre buffer, and the derates on the rest cost them about 15 ps against a path inside one quarter.
+- ``clk`` enters at the south centre. A root buffer beside the pin drives a buffer at the centre of the core, about 100 um north, which drives four taps, one for each quarter of the core (134 x 103 um). A tap stands at the centre of its quarter. The south-east quarter's centre falls on the first tile buffer, so its tap moves past the buffer's west edge and stands at (185.9, 53.7), beside the tile registers and the lanes' east end. The view registers above the bank row belong to the two northern taps and the tile stream registers to the eastern ones. The border between the southern and northern quarters runs through the band of merge accumulators under the bank row, so many one-cycle paths from the crossbar into the merges cross it. They share only the root and the centre buffer, and the derates on the rest cost them about 15 ps against a path inside one quarter.
 - Every register and clock gate on ``clk`` is moved to the tap of its quarter before the builder runs. A clock gate whose registers lie in several quarters gets a copy in each of them, placed at the centre of its registers there, with the same enable and test enable. A gated branch is then as local as the rest of its quarter, and the builder balances it against the quarter's ungated registers.
-- The trunk cells are BUFx16f, placed by the script and kept from every later step. A point that falls on a macro moves sideways past the macro's nearer edge. The builder adds an inverter pair after the centre buffer, because the wire to a tap is long.
+- The trunk cells are BUFx16f, placed by the script, legalised with the other cells and kept from every later step. A point that falls on a macro moves sideways past the macro's nearer edge. The builder adds an inverter pair after the centre buffer, because the wire to a tap is long.
 - The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. The macros are hung before the balance and trim steps below, which therefore see their load. That lead covers most of the 50 ps of hold that the macro pins ask for.
 - ``hclk`` has a root buffer beside its pin and one tap at the centre of its registers, which stand together by the AHB-Lite pins. Its registers and clock gates move to the tap.
 
