@@ -81,9 +81,12 @@ $(EQUIV_DIR)/synth_functional.v: $(EQUIV_NETLIST)
 	mkdir -p $(@D)
 	python3 scripts/drop_port.py $< $@ scan_out
 
-$(EQUIV_DIR)/final.v: $(BUILD)/layout/13_finish.odb
+# The spare cells have tied inputs, open outputs and no partner in the synthesized netlist, so
+# they leave the compared copy too.
+$(EQUIV_DIR)/final.v: $(BUILD)/layout/13_finish.odb scripts/drop_spares.py
 	mkdir -p $(@D)
 	python3 scripts/drop_port.py $(BUILD)/final/$(DESIGN_TOP).v $@ scan_out
+	python3 scripts/drop_spares.py $@ $@
 
 equiv-final: $(EQUIV_DIR)/synth_functional.v $(EQUIV_DIR)/final.v
 	$(call equiv_job,equiv/final.v,equiv_final,tools/equiv_layout.yaml)
