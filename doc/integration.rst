@@ -157,9 +157,30 @@ Both clocks enter on the south edge on M5. The tree of ``clk`` starts at its pin
      - 89.7 to 108.2 ps (98.7)
      - 47.9 to 58.1 ps (52.8)
 
-The insertion figures are those of ``make clock-report`` on the block of commit 0007c1d, extracted, with the SDC's derates; the release run of commit 2b98704 gave the same for both revisions. They cover 27,435 ``clk`` sinks (the registers and the 36 macro clock pins) and the 301 ``hclk`` registers. The mean takes each sink midway between its early and late arrival. Each macro is clocked one tree stage ahead of the registers that drive it, between 1 ps after and 16 ps before them at SS.
+The table gives release 1.0. Its insertion figures are those of ``make clock-report`` on the block of commit 0007c1d, extracted, with the SDC's derates; the release run of commit 2b98704 gave the same for both revisions. They cover 27,435 ``clk`` sinks (the registers and the 36 macro clock pins) and the 301 ``hclk`` registers. The mean takes each sink midway between its early and late arrival. Each macro is clocked one tree stage ahead of the registers that drive it, between 1 ps after and 16 ps before them at SS.
 
 The top balances its tree to the block's mean insertion. Each block's ``clk`` pin is taken as a sink whose own insertion is 308.7 ps at SS and 177.0 ps at FF (``hclk`` 98.7 ps and 52.8 ps), so that the block's registers are clocked with the top's. The port budgets below count from that mean arrival.
+
+From release 1.1 on, both revisions are built to one insertion (Coffeeberry projector slice: plan, section Clock trees), so the top balances either revision to the same figure. ``make clock-report`` on the clean-checkout build of commit 43a5dc5, whose sign-off with the record is described in the README, gave these means over the registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - the top balances to
+     - base revision, SS / FF
+     - final revision, SS / FF
+   * - ``clk``
+     - 352 ps at SS, 200 ps at FF, each within 7.5 ps
+     - 348.9 / 201.1 ps
+     - 354.6 / 198.6 ps
+   * - ``hclk``
+     - 181 ps at SS, 99 ps at FF, each within 7.5 ps
+     - 182.7 / 98.1 ps
+     - 179.9 / 100.0 ps
+
+The 36 macro clock pins average 343.6 and 352.4 ps at SS and 195.2 and 196.2 ps at FF in the two revisions. The registers of one revision spread further than in release 1.0 (``clk`` at SS 303.6 to 419.1 ps in the base and 311.0 to 400.8 ps in the final revision, with the derates), which the block's own sign-off covers. Release 1.1 also carries 90 groups of spare cells (2,832 cells, all with tied inputs and open outputs) for metal-only changes, named ``spare_CC_LL_CELL_N`` and listed with their places in the layout database's ``spares.txt`` (plan, section Spare cells).
 
 Both modes use 20 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on cells and wires, and 10% on the macros (see Estimates). At these constraints the sign-off run timed 115,542 endpoints with +7.5 ps of setup slack at SS and +12.1 ps of hold slack at FF over both modes.
 
@@ -343,7 +364,7 @@ Revisions
 
 The base revision ships without aperture weighting. APERTURE at 0x100 to 0x17C reads zero and ignores writes, and ID reads 0x434201nn. The final revision adds aperture weighting to backprojection with a 32-entry table at APERTURE[0..31] (0x100 to 0x17C) and CTRL bit 2 (``aperture``), a header field ``aperture_origin`` in a byte that the base ignores, and ID 0x434202nn (Coffeeberry projector slice: plan, section Final revision, and Coffeeberry projector slice: interface, section Final revision).
 
-The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its timing, drop and power come from its own sign-off (Coffeeberry projector slice, section Targets and results). Its clock insertion is larger, so the top balances its tree to the revision that it places. Its clk tree has one stage more than the base's (most registers nine stages from the pin, against eight) and its hclk registers hang behind the aperture table's 82 clock gates (run record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). ``make final-clock-report`` on the final revision's clean-checkout build gave:
+The final revision has the same ports, pins, outline, macro placement, corridors and grid. It is built by the same stages from the base's frozen outline, placement, corridor and grid files, and its routed pins are checked against the base's. Its timing, drop and power come from its own sign-off (Coffeeberry projector slice, section Targets and results). In release 1.0 its clock insertion is larger, so the top balances its tree to the revision that it places. Release 1.1 removes the difference (see Clocks). Its clk tree has one stage more than the base's (most registers nine stages from the pin, against eight) and its hclk registers hang behind the aperture table's 82 clock gates (run record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). ``make final-clock-report`` on the final revision's clean-checkout build gave:
 
 .. list-table::
    :header-rows: 1

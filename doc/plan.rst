@@ -172,16 +172,16 @@ Both revisions have the same clock structure, so the chip's top can balance its 
 - ``clk`` enters at the south centre. A root buffer beside the pin drives a buffer at the centre of the core, about 100 um north, which drives four taps, one for each quarter of the core (134 x 103 um). A tap stands at the centre of its quarter. The south-east quarter's centre falls on the first tile buffer, so its tap moves past the buffer's west edge and stands at (185.9, 53.7), beside the tile registers and the lanes' east end. The view registers above the bank row belong to the two northern taps and the tile stream registers to the eastern ones. The border between the southern and northern quarters runs through the band of merge accumulators under the bank row, so many one-cycle paths from the crossbar into the merges cross it. They share only the root and the centre buffer, and the derates on the rest cost them about 15 ps against a path inside one quarter.
 - Every register and clock gate on ``clk`` is moved to the tap of its quarter before the builder runs. A clock gate whose registers lie in several quarters gets a copy in each of them, placed at the centre of its registers there, with the same enable and test enable. A gated branch is then as local as the rest of its quarter, and the builder balances it against the quarter's ungated registers.
 - The trunk cells are BUFx16f, placed by the script, legalised with the other cells and kept from every later step. A point that falls on a macro moves sideways past the macro's nearer edge. The builder adds an inverter pair after the centre buffer, because the wire to a tap is long.
-- The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. The macros are hung before the balance and trim steps below, which therefore see their load. That lead covers most of the 50 ps of hold that the macro pins ask for.
+- The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. That lead covers most of the 50 ps of hold that the macro pins ask for. The macros are hung before the balance and trim steps below, which therefore see their load.
 - ``hclk`` has a root buffer beside its pin and one tap at the centre of its registers, which stand together by the AHB-Lite pins. Its registers and clock gates move to the tap.
 
 Sixteen taps in two steps of four were tried first. They gave 104 ps between the earliest and the latest register at the tree step (derated, layout timer) against 84 ps with four taps, because more of the one-cycle paths then cross a border that only the root and the centre buffer share. With the builder alone (the tree of release 1.0) the final revision's registers sat one stage deeper than the base's.
 
-After the builder, two steps bring the insertion to a stated value (``flow/clock_insertion.tcl``). First, a tap whose registers arrive more than 12 ps before the latest tap's gets delay buffers at its input. Then the root takes delay buffers at its input, and its own size is chosen from BUFx8 to BUFx24, until the mean late arrival of the clock's registers at SS, with the placement's wire estimate, is nearest to the target below. These delays are common to every sink of their clock and add no skew. The targets lie a few picoseconds above the later revision's own insertion, so each revision takes only the delay that it lacks. A third step does the same for a clock gate whose registers arrive more than 12 ps before the mean of its tap's registers, since the builder may leave one gated branch a stage shallower than the next, which costs hold buffers between them.
+After the builder, three steps bring the insertion to a stated value (``flow/clock_insertion.tcl``). First, a clock gate whose registers arrive more than 12 ps before the mean of its tap's registers gets delay buffers at its clock input, since the builder may leave one gated branch a stage shallower than the next, which costs hold buffers between them. Second, a tap whose registers arrive more than 12 ps before the latest tap's gets delay buffers at its input. Last, each root takes delay buffers at its input, and its own size is chosen from BUFx8 to BUFx24, until the mean late arrival of the clock's registers at SS, with the placement's wire estimate, is nearest to the target below. The root's delays are common to every sink of their clock and add no skew. The targets lie a few picoseconds above the later revision's own insertion, so each revision takes only the delay that it lacks.
 
 The steps are set at SS. At FF a delay buffer adds about half of its SS delay, while the branches that it balances differ by wire as well as cells, so the balance at FF is looser than at SS. The routed figures at both corners come from ``make clock-report`` (table below), and the root trim adds at most a few picoseconds of spread, since its delay is common.
 
-.. list-table:: Insertion, mean over the registers (targets in ``flow/clock_insertion.tcl``, routed figures from ``make clock-report`` on the layouts of commit 01b9a3f, base and final)
+.. list-table:: Insertion, mean over the registers (targets in ``flow/clock_insertion.tcl``, routed figures from ``make clock-report`` on the layouts of commit 01b9a3f and on the clean-checkout build of commit 43a5dc5, which gave the same, base and final)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -198,7 +198,9 @@ The steps are set at SS. At FF a delay buffer adds about half of its SS delay, w
      - 181 ps within 7.5 ps (182.7 and 179.9 ps)
      - 99 ps within 7.5 ps (98.1 and 100.0 ps)
 
-Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the common delay moves the port timing with the clock.
+Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the comso the common delay moves the port timing with the clock.
+
+Against the tree of release 1.0 the final revision gained on every clock figure, and the base lost on three (run record: Spare cells and common clock trunk). The base's register spread at SS with derates grew from 79.6 to 115.5 ps (the final's is 89.8 ps), its macros arrive between 2.9 ps after and 19.2 ps before their registers (1.2 ps after to 16.2 ps before), and it takes 5,195 hold buffers (4,467). Most of the spread comes with routing, after the steps above.
 
 Scan
 ----

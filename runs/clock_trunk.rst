@@ -80,7 +80,7 @@ The kept structure has four taps with a copy of each clock gate in each quarter 
 Results
 -------
 
-``make clock-report`` on the routed and extracted blocks of the kept flow, both revisions side by side (registers alone, macros alone):
+``make clock-report`` on the routed and extracted blocks of the kept flow, both revisions side by side (registers alone, macros alone). The clean-checkout ``make signoff THREADS=8`` of commit 43a5dc5 built the same layouts and its own checks printed the same figures, the hold buffer counts and the flow's slack included:
 
 .. code-block:: text
 

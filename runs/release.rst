@@ -89,3 +89,82 @@ Own checks
 All passed on both revisions in the same command, and no ``own check failed`` line was printed: ``make check-floorplan`` and ``check-routed`` (base: utilisation 52.02%, corridors free, 16 chains of 1,826 to 1,827 and 301 flops; final: 1,892 to 1,893 and 822, SLVT 9.2% of 146,275 cells), ``make clock-report``, ``make scan-check`` (every chain shifts with 0 mismatches), ``make reset-check``, ``make equiv`` and ``make equiv-final`` (both jobs EQUIVALENT, exit 0), and ``make final-check-routed`` (1,193 pin shapes against 1,193 of the base, none differing).
 
 After the run, ``make clock-shape`` and ``make final-clock-shape`` on the same build gave the same lines as on the builds of commits 0007c1d and 0d54630 (run record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger).
+
+Release 1.1: the sign-off with the record
+-----------------------------------------
+
+Release 1.1 adds the spare cells and the common clock trunk (record: Spare cells and common clock trunk), so every sign-off figure can move, and the record in ``runs/signoff.csv`` is written again before a release run compares with it. We cloned the repository at commit 43a5dc5 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8``, which passes ``--record`` to each whole sign-off run. A first attempt at commit d254958 was stopped after its layouts, since its final-netlist equivalence had no partner for the spare flops (``INCONCLUSIVE (exit 2): guess register spare_00_00_sdfhx1_0 of the candidate has no partner``); commit f1cb0b4 and the tools commit after it leave the spares out of the compared copy.
+
+The layouts are the same as those of the working tree on which the trunk was developed (seven threads there, eight here): our own checks printed the same clock figures, hold buffer counts, spare area and reach.
+
+Base revision (``signoff/coffeeberry.toml``), excerpt of the run's output::
+
+    PASS  structure    7 of 7 items passed, 69 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  lvs          7 of 7 items passed, 436 s
+    PASS  slack        42 of 42 items passed, 1003 s
+    PASS  ir           2 of 2 items passed, 1546 s
+    PASS  drc          3 of 3 items passed, 3065 s
+    PASS  routing      6 of 6 items passed, 3660 s
+    PASS  clocks       16 of 16 items passed, 3696 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Final revision (``signoff/coffeeberry_final.toml``)::
+
+    PASS  frozen       3 of 3 items passed, 388 s
+    PASS  slack        42 of 42 items passed, 1099 s
+    PASS  ir           2 of 2 items passed, 1595 s
+    PASS  gatesim      24 of 24 items passed, 2131 s
+    PASS  clocks       16 of 16 items passed, 3603 s
+    PASS  drc          3 of 3 items passed, 3627 s
+    PASS  routing      6 of 6 items passed, 4067 s
+    PASS  mutants      2 of 2 items passed, 4161 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Our own checks passed on both revisions, and ``make final-check-routed`` found the final revision's 1,193 pin shapes equal to the base's. The whole command took 167.1 minutes and ended with exit 0. The machine's memory in use, sampled each minute from the 52nd minute on (the layouts were not sampled), peaked at 29.1 GB; the largest single process held 20.1 GB.
+
+.. list-table:: Sign-off figures, release 1.0 and the record of commit 43a5dc5
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - base, 1.0
+     - base, 43a5dc5
+     - final, 1.0
+     - final, 43a5dc5
+   * - setup at SS
+     - +7.5 ps
+     - +5.0 ps
+     - +13.8 ps
+     - +10.3 ps
+   * - hold at FF
+     - +12.1 ps
+     - +12.4 ps
+     - +5.5 ps
+     - +13.9 ps
+   * - static drop, VDD
+     - 1.98%
+     - 1.98%
+     - 1.98%
+     - 1.98%
+   * - power at the workload
+     - 259.7 mW
+     - 260.2 mW
+     - 263.3 mW
+     - 263.8 mW
+   * - cell area (sign-off)
+     - 20,344.8 um2
+     - 20,776.7 um2
+     - 22,316.9 um2
+     - 22,474.3 um2
+   * - timed endpoints
+     - 115,542
+     - 115,874
+     - 121,590
+     - 122,140
+
+Not run: the release run. It is the next step, on the commit that holds this record.

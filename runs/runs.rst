@@ -197,7 +197,25 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 146,275
+   * - 4c1b5d1
+     - 4
+     - final, spares and common clock trunk (flow 01b9a3f, 7 threads)
+     - +3.8
+     - 0
+     - +12.8
+     - none
+     - 0
+     - 132,774
+   * - final revision (patch)
+     - 4
+     - final, spares and common clock trunk (flow 01b9a3f, 7 threads)
+     - +5.0
+     - 0
+     - +14.1
+     - none
+     - 0
+     - 146,300
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``, ``clock_trunk.rst``.

@@ -2,34 +2,34 @@ name,figure,value
 coffeeberry,bench_switch_cycles,6
 coffeeberry,bench_viewset_cycles,1040
 coffeeberry,bench_viewset_cycles_two_pass,2054
-coffeeberry,cell_area_um2,20344.8
+coffeeberry,cell_area_um2,20776.7
 coffeeberry,core_area_um2,55618
 coffeeberry,die_area_um2,57691.9
 coffeeberry,excepted_endpoints,1056
 coffeeberry,exceptions,14
-coffeeberry,hold_slack_ns,0.012125
+coffeeberry,hold_slack_ns,0.012372
 coffeeberry,max_delays_ns,0.666
 coffeeberry,period_ns,0.666
-coffeeberry,power_mw,259.749
-coffeeberry,setup_slack_ns,0.007451
+coffeeberry,power_mw,260.183
+coffeeberry,setup_slack_ns,0.004955
 coffeeberry,synth_cells,111751
-coffeeberry,timed_endpoints,115542
-coffeeberry,wire_length_um,1.25762e+06
+coffeeberry,timed_endpoints,115874
+coffeeberry,wire_length_um,1.26144e+06
 coffeeberry_final,bench_switch_cycles,6
 coffeeberry_final,bench_switch_cycles_weighted,6
 coffeeberry_final,bench_viewset_cycles,1040
 coffeeberry_final,bench_viewset_cycles_two_pass,2054
 coffeeberry_final,bench_viewset_cycles_weighted,1040
-coffeeberry_final,cell_area_um2,22316.9
+coffeeberry_final,cell_area_um2,22474.3
 coffeeberry_final,core_area_um2,55618
 coffeeberry_final,die_area_um2,57691.9
 coffeeberry_final,excepted_endpoints,2088
 coffeeberry_final,exceptions,14
-coffeeberry_final,hold_slack_ns,0.005547
+coffeeberry_final,hold_slack_ns,0.013894
 coffeeberry_final,max_delays_ns,0.666
 coffeeberry_final,period_ns,0.666
-coffeeberry_final,power_mw,263.288
-coffeeberry_final,setup_slack_ns,0.013754
+coffeeberry_final,power_mw,263.81
+coffeeberry_final,setup_slack_ns,0.010263
 coffeeberry_final,synth_cells,124502
-coffeeberry_final,timed_endpoints,121590
-coffeeberry_final,wire_length_um,1.2964e+06
+coffeeberry_final,timed_endpoints,122140
+coffeeberry_final,wire_length_um,1.29601e+06

@@ -6,7 +6,9 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `make picture` and `make final-picture` on the release run's routed DEFs of commit 2b98704 drew the same picture byte for byte, since both revisions share outline, macros, pins and corridors. `doc/units.png` shows the placed cells by unit.
 
-**Status. Release 1.0 is commit 2b98704.** Both revisions are signed off: one clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit built both from RTL to GDS and hand-off views, passed our own checks on both, and ended in SIGNOFF PASS on each configuration with the release bars (`signoff run --release`): the base revision with 29 checks passed, the final revision with aperture weighting with 30, the frozen pins, pin order and outline included, and nothing open (record: Release 1.0). The final revision's 1,193 routed pin shapes equal the base's.
+**Status. Release 1.0 is commit 2b98704, and release 1.1 is in progress.** Release 1.1 adds spare cells for metal-only changes to both revisions and a clock trunk that the flow builds the same way in both, so that the final revision's clock insertion is the base's and it can replace the base at the chip's top (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). The flow of commit 43a5dc5 carries both. Its clean-checkout `make signoff THREADS=8`, which writes the record, gave SIGNOFF PASS on the base revision with 28 checks passed and on the final revision with 29 (frozen pins, pin order and outline included), our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.1: the sign-off with the record). The release run with the release bars has not been made yet, so release 1.1 is not declared. Release 1.0 is still built by its own commit.
+
+Release 1.0: both revisions are signed off: one clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit built both from RTL to GDS and hand-off views, passed our own checks on both, and ended in SIGNOFF PASS on each configuration with the release bars (`signoff run --release`): the base revision with 29 checks passed, the final revision with aperture weighting with 30, the frozen pins, pin order and outline included, and nothing open (record: Release 1.0). The final revision's 1,193 routed pin shapes equal the base's.
 
 ## Targets and results
 
@@ -34,6 +36,20 @@ The base RTL is frozen at commit 4c1b5d1. The figures of both revisions come fro
 | equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final, both jobs) | pass |
 | coverage, mutants | sign-off bars | pass (28 of 30, 19 of 20 in control) | pass (29 of 30, 19 of 20 in control) |
 
+Release 1.1 candidate, commit 43a5dc5, from its clean-checkout sign-off with the record (`runs/signoff.csv` holds its figures):
+
+| figure | base revision | final revision |
+|---|---|---|
+| setup at SS / hold at FF, sign-off | +5.0 ps / +12.4 ps (115,874 timed endpoints) | +10.3 ps / +13.9 ps (122,140 timed endpoints) |
+| static IR drop, power at the workload | VDD 1.98%, VSS 1.89%, 260.2 mW (estimates, as above) | VDD 1.98%, VSS 1.89%, 263.8 mW (estimates) |
+| clk insertion, mean over registers at SS / FF | 348.9 / 201.1 ps | 354.6 / 198.6 ps |
+| hclk insertion, mean over registers at SS / FF | 182.7 / 98.1 ps | 179.9 / 100.0 ps |
+| macro clock pins, mean at SS / FF | 343.6 / 195.2 ps | 352.4 / 196.2 ps |
+| clk registers at SS, min to max with derates | 303.6 to 419.1 ps (115.5) | 311.0 to 400.8 ps (89.8) |
+| macro lead over their registers at SS | 2.9 ps after to 19.2 ps before | 5.4 to 16.8 ps before |
+| hold buffers | 5,195 (release 1.0: 4,467) | 4,928 (release 1.0: 7,622) |
+| spare cells | 2,832 in 90 groups, 338.1 um2, 1.65% of the standard-cell area, every cell within 29.9 um of a group | the same groups, 1.53% |
+
 ## Building
 
     make synth            # synthesis at the slow corner
@@ -41,7 +57,8 @@ The base RTL is frozen at commit 4c1b5d1. The figures of both revisions come fro
     make finish           # clock tree, second scan stitch, repair, routing, ECO on the routed block, fill
     make gds views        # GDS, abstract, timing views of both corners, SDC and SPEF in build/flow/final
     make check-routed     # floorplan, corridor, pin, scan and SLVT targets of the routed block
-    make clock-report     # insertion and skew of both clocks at SS and FF, by branch and macro
+    make clock-report     # insertion and skew of both clocks at SS and FF, by branch and macro; both revisions side by side when both are built
+    make spare-density    # cell area by tile of the spare grid and the spare groups nearest to each unit
     make clock-shape      # stages, cells and leaf nets of both clock trees
     make equiv equiv-final  # synthesized netlist against the RTL, final netlist against the synthesized one
     make scan-check       # shift through every chain of the final netlist
@@ -86,6 +103,9 @@ Closed:
 - Two-pass forward projection measured: 2,054 cycles a view set at 0.25 mm planes (bench `forward_steps`, FIGURE `viewset_cycles_two_pass`), needed below a plane pitch of 0.347 mm for the bench scanner (plan, section Pipeline and throughput).
 - Final revision: specified, reviewed and fixed before the RTL; patch in `eco/final.patch`; 124,502 synthesized cells; routed in the base outline and pins with setup +5.1 ps at SS, hold +9.8 ps at FF and no router violation; its 1,193 pin shapes equal the base's; bench passes with the weighted workload at 1,040 cycles and a switch latency of 6; mutants (29 of 30, 19 of 20 in control) and coverage pass; equivalence from RTL to final netlist and our own checks pass (record: Final revision: aperture weighting in the base outline).
 - Hand-off views of each revision by `make views` and `make final-views`, in `build/flow/final` and `build/final/final`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
+- Spare cells (release 1.1 candidate): 90 groups on a 24 um grid in both revisions, 2,832 cells with tied inputs and open outputs, placed after global placement and kept from every later step, 1.65% and 1.53% of the standard-cell area, every placed cell within 29.9 um of a group. Our floorplan check counts them by type against the flow's list and fails on a moved, removed or connected spare (plan, section Spare cells).
+- Common clock structure (release 1.1 candidate): a trunk that the flow builds from the floorplan in both revisions, the builder left to the leaves of four quarters, with gate copies per quarter and trims to one insertion per clock. The final revision's mean register insertion now lies within 6 ps of the base's for both clocks at SS and FF, and its macros' within 9 ps, against 116 ps (clk) and 77 ps (hclk) in release 1.0. `make clock-report` prints both revisions side by side (plan, section Clock trees; record: Spare cells and common clock trunk).
+- Review of both before the flow change: rows C1 to C10 in doc/design_review.rst.
 - CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
 
 Open:
@@ -94,7 +114,8 @@ Open:
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
-- The clock spread among registers alone did not shrink with the new macro clocking (79.6 ps at SS with derates, 43 ps of late arrival): it is the tree's balance between leaves.
-- The final revision's clock insertion is about 116 ps (clk) and 77 ps (hclk) above the base's at SS. `make clock-shape` shows why: its clk tree cut the registers into 22% more leaf nets and has one stage more (most registers nine stages from the pin, against eight), and its hclk registers hang behind the aperture table's 82 clock gates (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). Why the tree builder chose the smaller clusters for the final revision was not found, and naming the tree's cells and cluster size was not tried, since it would change the signed-off layout. The integration notes give each revision's insertion for the top to balance.
+- Release 1.1 is not declared: the clean-checkout run with the release bars (`make signoff SIGNOFF_FLAGS=--release`) of the commit that holds the new record has not been made.
+- With the common trunk the base revision lost on three clock figures that it was meant to keep (record: Spare cells and common clock trunk). Its register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. It takes 5,195 hold buffers against 4,467, most of the increase on geometry, the tile input stream and the lanes and merges. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps, run at the tree stage, do not see; a balance on the extracted block in the ECO stage was not tried.
+- Release 1.0's final revision keeps its larger insertion, about 116 ps (clk) and 77 ps (hclk) above its base at SS, since its tree builder cut its registers into smaller leaf groups with one stage more (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). The integration notes give each revision's insertion for release 1.0, and one for both from release 1.1 on.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
