@@ -143,4 +143,6 @@ The two revisions now arrive within 6 ps of each other on their registers and wi
 - Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before in release 1.0.
 - It takes 5,195 hold buffers against 4,467. By what they end on, register data pins take 1,363 against 714, most of the increase on geometry (427 against 183), the tile input stream (375 against 165) and the lanes and merges (154 against 12). Scan inputs take 330 against 375.
 
-These three stay open. The gate balance took the base's hold buffers from 5,633 to 5,195 in the whole flow, at +0.9 ps of setup after the tree against +1.8 ps without it. It does not act on the spread that routing adds. An ECO step that balances the taps and gates again on the extracted block was not tried, and neither was a tree with more than four taps that follows the units rather than the quarters.
+Where the spread lies: on the routed base, read with its extracted SPEF in the layout tool's timer, the four taps' registers have mean late arrivals within 5 ps of each other (385.1 to 390.1 ps), so the taps stay balanced through routing. Inside the taps the late arrivals spread over 30 ps (south-east, 4,346 registers) to 70 ps (north-east, 8,157 registers, 362.3 to 432.0 ps), the north-east quarter holding geometry and its beat-gate branches. Release 1.0's base spread over 43 ps of late arrival in all.
+
+These three stay open. The gate balance took the base's hold buffers from 5,633 to 5,195 in the whole flow, at +0.9 ps of setup after the tree against +1.8 ps without it. It does not act on the spread that routing adds. An ECO step that balances the gated branches again on the extracted block was not tried, and neither was a tree with more than four taps that follows the units rather than the quarters. Balancing the taps again would not help, since they are already within 5 ps.

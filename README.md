@@ -115,7 +115,7 @@ Open:
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
 - Release 1.1 is not declared: the clean-checkout run with the release bars (`make signoff SIGNOFF_FLAGS=--release`) of the commit that holds the new record has not been made.
-- With the common trunk the base revision lost on three clock figures that it was meant to keep (record: Spare cells and common clock trunk). Its register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. It takes 5,195 hold buffers against 4,467, most of the increase on geometry, the tile input stream and the lanes and merges. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps, run at the tree stage, do not see; a balance on the extracted block in the ECO stage was not tried.
+- With the common trunk the base revision lost on three clock figures that it was meant to keep (record: Spare cells and common clock trunk). Its register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. It takes 5,195 hold buffers against 4,467, most of the increase on geometry, the tile input stream and the lanes and merges. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps, run at the tree stage, do not see. After routing the four taps still arrive within 5 ps of each other, and the spread lies inside them, most in the north-east quarter with geometry's gated branches; a balance of the gated branches on the extracted block in the ECO stage was not tried.
 - Release 1.0's final revision keeps its larger insertion, about 116 ps (clk) and 77 ps (hclk) above its base at SS, since its tree builder cut its registers into smaller leaf groups with one stage more (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). The integration notes give each revision's insertion for release 1.0, and one for both from release 1.1 on.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
