@@ -12,8 +12,10 @@ endef
 export CTS_ARGS := -max_skew 40 -clone_clock_gates
 export POST_CTS_TCL := tools/hooks/post_cts.tcl
 export DETAILED_ROUTE_ARGS := -droute_time_limit 1500
+# The ECO stage's hold repair leaves alone the ends that already meet its margin.
+export ECO_HOLD_ARGS := -hold_missed_only
 export POST_DETAIL_ROUTE_TCL := tools/hooks/post_route.tcl
-LAYOUT_TOOL_SETTINGS := $(CTS_ARGS) $(DETAILED_ROUTE_ARGS) $(POST_CTS_TCL) $(POST_DETAIL_ROUTE_TCL)
+LAYOUT_TOOL_SETTINGS := $(CTS_ARGS) $(DETAILED_ROUTE_ARGS) $(ECO_HOLD_ARGS) $(POST_CTS_TCL) $(POST_DETAIL_ROUTE_TCL)
 
 # pnr_run SCRIPT,LOG: runs one layout stage.
 define pnr_run
