@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density
+.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -60,6 +60,7 @@ place: $(LAYOUT_DIR)/8_place.odb
 groute: $(LAYOUT_DIR)/9_groute.odb
 cts: $(LAYOUT_DIR)/10_cts.odb
 route: $(LAYOUT_DIR)/11_route.odb
+balance: $(LAYOUT_DIR)/12_balance.odb
 eco: $(LAYOUT_DIR)/12_eco.odb
 finish: $(LAYOUT_DIR)/13_finish.odb
 
@@ -109,7 +110,8 @@ $(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
 $(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl))
 $(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
-$(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/11_route.odb))
+$(eval $(call stage,12_balance,balance,$(LAYOUT_DIR)/11_route.odb,flow/clock_balance.tcl))
+$(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/12_balance.odb,flow/clock_balance.tcl))
 $(eval $(call stage,13_finish,finish,$(LAYOUT_DIR)/12_eco.odb))
 
 # GDS
