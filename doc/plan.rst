@@ -181,6 +181,13 @@ After the builder, three steps bring the insertion to a stated value (``flow/clo
 
 The steps are set at SS. At FF a delay buffer adds about half of its SS delay, while the branches that it balances differ by wire as well as cells, so the balance at FF is looser than at SS. The routed figures at both corners come from ``make clock-report`` (table below), and the root trim adds at most a few picoseconds of spread, since its delay is common.
 
+Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on, take it back:
+
+- A balance stage (``flow/balance.tcl``) reads the extracted block at SS alone and swaps the threshold-voltage flavor (R, L or SL) of clock cells below the taps, gate copies and gate delay buffers included. The flavors of a cell share its footprint and pins, so no cell moves and no wire changes. Each register should arrive within a window centred between the mean late and mean early arrival, and each macro clock pin should lead the registers that drive its inputs by 1 to 14 ps. The window narrows from 84 to 70 ps. Each round keeps every swap that lowers the picoseconds outside by half a picosecond or more, as long as no two swaps share a sink.
+- In the ECO stage, a macro whose clock buffer is already of the slowest flavor and still leads by more than 14 ps gets a smaller buffer that fits the same place, and its two nets are routed again.
+
+The spread of 79.6 ps that the base had in release 1.0 leaves only about 24 ps for the registers' late arrivals to differ, since at an insertion of about 385 ps the derates alone part a register's early and late arrival at SS by 48 to 63 ps (56 ps on average). The last window, 70 ps, asks for about 14 ps. The balance ends above it, at about 72 ps, where the cells above the outlying registers have no faster or slower flavor left. The ECO's hold repair then pads only the ends that miss 8 ps. Padding every end that met its margin had added 1,277 buffers on the balanced base where 5 ends missed. Sign-off's hold margin in the base falls from 12.4 ps to about 6 ps, which the integration notes state for the chip's own timing.
+
 .. list-table:: Insertion, mean over the registers (targets in ``flow/clock_insertion.tcl``, routed figures from ``make clock-report`` on the layouts of commit 01b9a3f and on the clean-checkout build of commit 43a5dc5, which gave the same, base and final)
    :header-rows: 1
    :widths: 16 24 30 30

@@ -146,3 +146,118 @@ The two revisions now arrive within 6 ps of each other on their registers and wi
 Where the spread lies: on the routed base, read with its extracted SPEF in the layout tool's timer, the four taps' registers have mean late arrivals within 5 ps of each other (385.1 to 390.1 ps), so the taps stay balanced through routing. Inside the taps the late arrivals spread over 30 ps (south-east, 4,346 registers) to 70 ps (north-east, 8,157 registers, 362.3 to 432.0 ps), the north-east quarter holding geometry and its beat-gate branches. Release 1.0's base spread over 43 ps of late arrival in all.
 
 These three stay open. The gate balance took the base's hold buffers from 5,633 to 5,195 in the whole flow, at +0.9 ps of setup after the tree against +1.8 ps without it. It does not act on the spread that routing adds. An ECO step that balances the gated branches again on the extracted block was not tried, and neither was a tree with more than four taps that follows the units rather than the quarters. Balancing the taps again would not help, since they are already within 5 ps.
+
+Balance after routing
+---------------------
+
+We read the routed base of the release 1.1 flow (working-tree build of commit b9a03ef, whose clock report equals the release run's) with its extracted parasitics at SS and grouped the registers' late arrivals by the clock gate and leaf buffer above them. Two branches set the top of the spread. Geometry's beat gates 0 and 3 (240 registers each, over 76 x 92 um) averaged 418.2 and 416.0 ps against 385.3 ps for their tap. Their path runs from the tap's first buffer through the gate balance's delay buffer (BUFx4, R flavor, 60.7 ps at SS), the gate (ICGx8DC, 30 ps) and eight leaf buffers of R and L flavor (55 to 71 ps). The bottom was the tile output's skid registers at 362.3 ps, under two SL leaf buffers. The derates part each register's early and late arrival by 48.5 to 62.8 ps (55.8 ps on average), so a spread of 79.6 ps leaves about 24 ps for the late arrivals to differ, where they differed by 70 ps.
+
+The flavors R, L and SL of a cell share footprint and pins, so a swap needs no placement and no routing. The balance stage (``flow/balance.tcl``, ``flow/clock_balance.tcl``) swaps clock cells below the taps on the extracted block. We tried these searches on the same routed base (layout timer, flow extraction, spread with derates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 12 24
+
+   * - search
+     - spread after
+     - swaps
+     - outcome
+   * - swaps on the paths of the latest and earliest register, aim the spread itself
+     - 108.5 ps
+     - 6
+     - stuck: two gates equally late, one swap cannot lower the maximum
+   * - window of 74 ps on every register, one swap a round
+     - 86.0 ps
+     - 78
+     - 7 minutes, stuck where the remaining outliers' cells have no flavor left
+   * - windows of 84, 78, 74 and 70 ps in turn, one swap a round
+     - 75.4 ps at 74, 73.5 ps at 70, 72.2 ps at 66
+     - 89, 152, 255
+     - 40 minutes, stopped during the window of 62 ps
+   * - the same windows, every swap a round that shares no sink (kept)
+     - 72.7 ps
+     - 181
+     - 74 seconds
+
+The first version walked up from each register until a cell whose name held ``_tap_``, which the builder's own buffers below the taps also do, so many registers had no cells to swap. The walk now stops at the taps and trunk cells by their exact names. The first runs also counted the tile buffers' clock pins as registers, which the clock report leaves out.
+
+After the balance, the tile buffers' pins led their 138 registers by 14.1 to 18.5 ps, against a lead window of 1 to 14 ps, and their clock buffers and the buffers above them were of R flavor already. Weighting the leads five times against the registers changed no swap. The ECO stage now gives such a macro a smaller buffer that fits the same place and routes its two nets again. In the base, tiles 0 and 1 took BUFx10 (leads 17.2 and 18.8 ps became 6.3 and 7.6 ps) and tiles 2 and 3 BUFx8 of L flavor (14.3 and 14.5 ps became 10.3 and 9.9 ps). In the final revision banks 3 and 4 took BUFx6f and tile 1 BUFx5.
+
+The ECO's hold repair, left to itself, pads every end under its margin and more. On the release 1.1 base it added 1,131 buffers where 4 ends missed 5 ps, and on the balanced base 1,277 where 5 missed, most on the input ports (457 ends of the tile and view input streams) and on geometry's active table (345). An end of the tile input stream with 19.9 ps of hold before the repair had 32.1 ps after it. Padding only the ends that miss (``ECO_HOLD_ARGS``, with the router's own settings):
+
+.. list-table:: ECO hold margin on the balanced base (layout timer after the ECO, extracted)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - hold margin
+     - hold buffers added
+     - setup at SS
+     - hold at FF
+   * - 5 ps
+     - 6
+     - +5.2 ps
+     - +6.1 ps
+   * - 8 ps (kept)
+     - 10
+     - +5.2 ps
+     - +8.2 ps
+   * - 12 ps
+     - 95
+     - -0.1 ps
+     - +11.9 ps
+
+Results on the working-tree build of commit 087300d, both revisions (``make clock-report``, routed and extracted):
+
+.. code-block:: text
+
+   figure                          base     final    final - base
+   clk slow registers_mean_ps      346.5    353.7    +7.2
+   hclk slow registers_mean_ps     182.7    179.9    -2.8
+   clk slow macros_mean_ps         343.3    349.9    +6.6
+   clk slow macro_lead_ps          0.5 to 11.0      2.3 to 10.9
+   clk fast registers_mean_ps      200.2    198.2    -2.0
+   clk fast macros_mean_ps         195.3    195.2    -0.1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - base, release 1.1
+     - base, balanced
+     - final, release 1.1
+     - final, balanced
+   * - clk registers at SS, min to max, derated (spread)
+     - 303.6 to 419.1 (115.5)
+     - 311.8 to 383.6 (71.7)
+     - 311.0 to 400.8 (89.8)
+     - 316.6 to 389.6 (73.0)
+   * - clk registers at FF (spread)
+     - 176.4 to 237.2 (60.7)
+     - 177.8 to 226.6 (48.8)
+     - 173.5 to 226.7 (53.3)
+     - 175.3 to 223.3 (48.0)
+   * - macro lead over their registers at SS
+     - -2.9 to 19.2 ps
+     - 0.5 to 11.0 ps
+     - 5.4 to 16.8 ps
+     - 2.3 to 10.9 ps
+   * - hold buffers (tree stage and ECO)
+     - 5,195
+     - 4,074
+     - 4,928
+     - 3,986
+   * - setup / hold routed, before the ECO
+     - -11.6 / -10.8 ps
+     - -5.3 / -12.1 ps
+     - -3.0 / -1.9 ps
+     - -2.6 / -2.9 ps
+   * - setup / hold after the ECO, extracted
+     - +3.8 / +12.8 ps
+     - +5.2 / +8.2 ps
+     - +5.0 / +14.1 ps
+     - +4.9 / +7.2 ps
+
+The balance stage takes about two minutes a revision. The base's clock cells took 181 swaps and the final's 184. The means of the two revisions stay within 7.2 ps of each other at SS and 2.0 ps at FF, inside the integration notes' 352 and 200 ps with 7.5 ps. A sign-off subset of the balanced base (``signoff run --only slack,electrical,corners,parasitics``) passed, with setup +6.8 ps and hold +6.3 ps against the layout timer's +5.2 and +8.2 ps. Our own floorplan, routed, scan and final-netlist checks passed on both revisions of the working tree, and the final revision's pins equal the base's. The clean-checkout sign-off with the record of commit 087300d is in the run record of the releases.
+
+Although the balance reads SS alone, the spread at FF narrowed too (release 1.1 figures from the release run's own checks). Not done: the hold margin at sign-off fell from 12.4 ps to 6.3 ps in the base. The tree stage keeps its gate balance, whose delay buffers cause the latest branches; a finer choice of delay there was not tried.

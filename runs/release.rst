@@ -167,4 +167,61 @@ Our own checks passed on both revisions, and ``make final-check-routed`` found t
      - 121,590
      - 122,140
 
-Not run: the release run. It is the next step, on the commit that holds this record.
+Release 1.1: the release run
+----------------------------
+
+Commit b9a03ef holds that record; its flow is the one of commit 43a5dc5, and the commits between
+change documents and the record only. We cloned the repository at commit b9a03ef into a fresh
+folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--release``. Nothing stood in ``signoff/pending``. Both
+configurations ended in SIGNOFF PASS with the release bars, and both reports give ``"release":
+true`` and no check left unrun.
+
+Base revision (``signoff/coffeeberry.toml``), excerpt of the run's output::
+
+    PASS  structure    7 of 7 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  lvs          7 of 7 items passed, 554 s
+    PASS  slack        42 of 42 items passed, 1180 s
+    PASS  ir           2 of 2 items passed, 1948 s
+    PASS  drc          3 of 3 items passed, 3439 s
+    PASS  clocks       16 of 16 items passed, 3482 s
+    PASS  routing      6 of 6 items passed, 3840 s
+    PASS  mutants      2 of 2 items passed, 3930 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS coffeeberry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Final revision (``signoff/coffeeberry_final.toml``)::
+
+    PASS  frozen       3 of 3 items passed, 386 s
+    PASS  slack        42 of 42 items passed, 1072 s
+    PASS  ir           2 of 2 items passed, 1489 s
+    PASS  gatesim      24 of 24 items passed, 2046 s
+    PASS  drc          3 of 3 items passed, 3385 s
+    PASS  clocks       16 of 16 items passed, 3402 s
+    PASS  routing      6 of 6 items passed, 3875 s
+    PASS  mutants      2 of 2 items passed, 3963 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS coffeeberry_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check compared the run's figures with those that the sign-off of commit 43a5dc5
+wrote into ``runs/signoff.csv``, and all agreed: setup +5.0 ps and hold +12.4 ps in the base,
++10.3 ps and +13.9 ps in the final revision, with the drop, power, cell area and endpoint counts
+of the table above. Our own checks passed on both revisions, with no ``own check failed`` line;
+they printed the same clock figures as the record run (base ``clk`` registers at SS 303.6 to
+419.1 ps with derates, final 311.0 to 400.8 ps) and the same spare counts (2,832 cells, 1.65% and
+1.53% of the standard-cell area). ``make final-check-routed`` found the final revision's 1,193
+pin shapes equal to the base's.
+
+The whole command took 167.5 minutes (04:52 to 07:40 UTC) and ended with exit 0. The machine's
+memory in use, sampled each minute over the whole command, peaked at 28.8 GB while the command
+ran alone. From its 128th to its 141st minute a sign-off subset of another working tree
+(``slack``, ``electrical``, ``corners`` and ``parasitics``) ran beside it, and the machine then
+held up to 33.3 GB.
+
+Release 1.1 is therefore commit b9a03ef. It keeps the three clock figures that it missed against
+release 1.0 (record: Spare cells and common clock trunk): the base's register spread at SS of
+115.5 ps against 79.6 ps, its macro lead of 2.9 ps after to 19.2 ps before, against 1.2 ps after
+to 16.2 ps before, and its 5,195 hold buffers against 4,467.

@@ -215,6 +215,24 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 146,300
+   * - 4c1b5d1
+     - 4
+     - final, clock balance after routing (flow 087300d, working tree, 4 threads)
+     - +5.2
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 131,654
+   * - final revision (patch)
+     - 4
+     - final, clock balance after routing (flow 087300d, working tree, 4 threads)
+     - +4.9
+     - 0
+     - +7.2
+     - none
+     - 0
+     - 145,358
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst``.
 

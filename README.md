@@ -6,7 +6,9 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `make picture` and `make final-picture` on the release run's routed DEFs of commit 2b98704 drew the same picture byte for byte, since both revisions share outline, macros, pins and corridors. `doc/units.png` shows the placed cells by unit.
 
-**Status. Release 1.0 is commit 2b98704, and release 1.1 is in progress.** Release 1.1 adds spare cells for metal-only changes to both revisions and a clock trunk that the flow builds the same way in both, so that the final revision's clock insertion is the base's and it can replace the base at the chip's top (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). The flow of commit 43a5dc5 carries both. Its clean-checkout `make signoff THREADS=8`, which writes the record, gave SIGNOFF PASS on the base revision with 28 checks passed and on the final revision with 29 (frozen pins, pin order and outline included), our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.1: the sign-off with the record). The release run with the release bars has not been made yet, so release 1.1 is not declared. Release 1.0 is still built by its own commit.
+**Status. Release 1.0 is commit 2b98704 and release 1.1 is commit b9a03ef.** Release 1.1 adds spare cells for metal-only changes to both revisions and a clock trunk that the flow builds the same way in both, so that the final revision's clock insertion is the base's and it can replace the base at the chip's top (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit b9a03ef ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included), our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.1: the release run). Release 1.1 misses three clock figures of release 1.0's base: register spread, macro lead and hold buffers (see Open). Release 1.0 is still built by its own commit.
+
+After release 1.1, commit 087300d adds a clock balance on the routed block (plan, section Clock trees; record: Spare cells and common clock trunk, section Balance after routing). On a working-tree build it meets the three figures in both revisions, and a sign-off subset of its base passed; its clean-checkout sign-off with the record is running and its release run is not made, so it is not a release.
 
 Release 1.0: both revisions are signed off: one clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit built both from RTL to GDS and hand-off views, passed our own checks on both, and ended in SIGNOFF PASS on each configuration with the release bars (`signoff run --release`): the base revision with 29 checks passed, the final revision with aperture weighting with 30, the frozen pins, pin order and outline included, and nothing open (record: Release 1.0). The final revision's 1,193 routed pin shapes equal the base's.
 
@@ -36,7 +38,7 @@ The base RTL is frozen at commit 4c1b5d1. The figures of both revisions come fro
 | equivalence | final netlist equal to the RTL | pass (RTL to synthesized, synthesized to final, both jobs) | pass |
 | coverage, mutants | sign-off bars | pass (28 of 30, 19 of 20 in control) | pass (29 of 30, 19 of 20 in control) |
 
-Release 1.1 candidate, commit 43a5dc5, from its clean-checkout sign-off with the record (`runs/signoff.csv` holds its figures):
+Release 1.1, commit b9a03ef, from its release run (167.5 minutes for both revisions, machine memory in use at most 28.8 GB while it ran alone). Its figures equal those of the clean-checkout sign-off with the record of commit 43a5dc5, which has the same flow, and which `runs/signoff.csv` holds:
 
 | figure | base revision | final revision |
 |---|---|---|
@@ -50,11 +52,24 @@ Release 1.1 candidate, commit 43a5dc5, from its clean-checkout sign-off with the
 | hold buffers | 5,195 (release 1.0: 4,467) | 4,928 (release 1.0: 7,622) |
 | spare cells | 2,832 in 90 groups, 338.1 um2, 1.65% of the standard-cell area, every cell within 29.9 um of a group | the same groups, 1.53% |
 
+Commit 087300d, after release 1.1, with the clock balance on the routed block, from a working-tree build of both revisions (`make finish final-finish THREADS=4`, then `make clock-report`), not yet from a clean-checkout sign-off:
+
+| figure | base revision | final revision |
+|---|---|---|
+| clk registers at SS, min to max with derates | 311.8 to 383.6 ps (71.7) | 316.6 to 389.6 ps (73.0) |
+| macro lead over their registers at SS | 0.5 to 11.0 ps before | 2.3 to 10.9 ps before |
+| clk insertion, mean over registers at SS / FF | 346.5 / 200.2 ps | 353.7 / 198.2 ps |
+| hclk insertion, mean over registers at SS / FF | 182.7 / 98.1 ps | 179.9 / 100.0 ps |
+| macro clock pins, mean at SS / FF | 343.3 / 195.3 ps | 349.9 / 195.2 ps |
+| hold buffers (tree stage and ECO) | 4,074 | 3,986 |
+| setup at SS / hold at FF, layout timer after the ECO (extracted) | +5.2 / +8.2 ps | +4.9 / +7.2 ps |
+| setup at SS / hold at FF, sign-off subset (`slack`, `electrical`, `corners`, `parasitics` passed) | +6.8 / +6.3 ps | not run |
+
 ## Building
 
     make synth            # synthesis at the slow corner
     make place            # floorplan, macros, pins, grid, scan, placement and repair
-    make finish           # clock tree, second scan stitch, repair, routing, ECO on the routed block, fill
+    make finish           # clock tree, second scan stitch, repair, routing, clock balance and ECO on the routed block, fill
     make gds views        # GDS, abstract, timing views of both corners, SDC and SPEF in build/flow/final
     make check-routed     # floorplan, corridor, pin, scan and SLVT targets of the routed block
     make clock-report     # insertion and skew of both clocks at SS and FF, by branch and macro; both revisions side by side when both are built
@@ -103,8 +118,9 @@ Closed:
 - Two-pass forward projection measured: 2,054 cycles a view set at 0.25 mm planes (bench `forward_steps`, FIGURE `viewset_cycles_two_pass`), needed below a plane pitch of 0.347 mm for the bench scanner (plan, section Pipeline and throughput).
 - Final revision: specified, reviewed and fixed before the RTL; patch in `eco/final.patch`; 124,502 synthesized cells; routed in the base outline and pins with setup +5.1 ps at SS, hold +9.8 ps at FF and no router violation; its 1,193 pin shapes equal the base's; bench passes with the weighted workload at 1,040 cycles and a switch latency of 6; mutants (29 of 30, 19 of 20 in control) and coverage pass; equivalence from RTL to final netlist and our own checks pass (record: Final revision: aperture weighting in the base outline).
 - Hand-off views of each revision by `make views` and `make final-views`, in `build/flow/final` and `build/final/final`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
-- Spare cells (release 1.1 candidate): 90 groups on a 24 um grid in both revisions, 2,832 cells with tied inputs and open outputs, placed after global placement and kept from every later step, 1.65% and 1.53% of the standard-cell area, every placed cell within 29.9 um of a group. Our floorplan check counts them by type against the flow's list and fails on a moved, removed or connected spare (plan, section Spare cells).
-- Common clock structure (release 1.1 candidate): a trunk that the flow builds from the floorplan in both revisions, the builder left to the leaves of four quarters, with gate copies per quarter and trims to one insertion per clock. The final revision's mean register insertion now lies within 6 ps of the base's for both clocks at SS and FF, and its macros' within 9 ps, against 116 ps (clk) and 77 ps (hclk) in release 1.0. `make clock-report` prints both revisions side by side (plan, section Clock trees; record: Spare cells and common clock trunk).
+- Release 1.1 at commit b9a03ef: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations, the record check included, and our own checks passed on both (run record of the releases, section Release 1.1: the release run). The record itself came from the clean-checkout sign-off of commit 43a5dc5, which has the same flow.
+- Spare cells (release 1.1): 90 groups on a 24 um grid in both revisions, 2,832 cells with tied inputs and open outputs, placed after global placement and kept from every later step, 1.65% and 1.53% of the standard-cell area, every placed cell within 29.9 um of a group. Our floorplan check counts them by type against the flow's list and fails on a moved, removed or connected spare (plan, section Spare cells).
+- Common clock structure (release 1.1): a trunk that the flow builds from the floorplan in both revisions, the builder left to the leaves of four quarters, with gate copies per quarter and trims to one insertion per clock. The final revision's mean register insertion now lies within 6 ps of the base's for both clocks at SS and FF, and its macros' within 9 ps, against 116 ps (clk) and 77 ps (hclk) in release 1.0. `make clock-report` prints both revisions side by side (plan, section Clock trees; record: Spare cells and common clock trunk).
 - Review of both before the flow change: rows C1 to C10 in doc/design_review.rst.
 - CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
 
@@ -114,8 +130,8 @@ Open:
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
-- Release 1.1 is not declared: the clean-checkout run with the release bars (`make signoff SIGNOFF_FLAGS=--release`) of the commit that holds the new record has not been made.
-- With the common trunk the base revision lost on three clock figures that it was meant to keep (record: Spare cells and common clock trunk). Its register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. It takes 5,195 hold buffers against 4,467, most of the increase on geometry, the tile input stream and the lanes and merges. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps, run at the tree stage, do not see. After routing the four taps still arrive within 5 ps of each other, and the spread lies inside them, most in the north-east quarter with geometry's gated branches; a balance of the gated branches on the extracted block in the ECO stage was not tried.
+- Release 1.1 misses three clock figures of release 1.0's base (record: Spare cells and common clock trunk). Its base's register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its base's macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. Its base takes 5,195 hold buffers against 4,467; 1,131 of them come from the ECO stage's hold repair, which padded ends that met its margin. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps of the tree stage do not see.
+- Commit 087300d adds a clock balance after routing: flavor swaps of the clock cells on the extracted block, smaller clock buffers for macros that still lead too far, and an ECO hold repair that pads only the ends that miss its margin. On a working-tree build it gives spreads of 71.7 ps (base) and 73.0 ps (final), macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps, and 4,074 hold buffers in the base (table above). The price is hold margin: 8.2 ps in the layout timer and 6.3 ps in a sign-off subset of the base, against 12.4 ps in release 1.1. Its clean-checkout sign-off with the record is running, and the release run of the commit that will hold that record is not made.
 - Release 1.0's final revision keeps its larger insertion, about 116 ps (clk) and 77 ps (hclk) above its base at SS, since its tree builder cut its registers into smaller leaf groups with one stage more (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). The integration notes give each revision's insertion for release 1.0, and one for both from release 1.1 on.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
