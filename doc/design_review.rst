@@ -7,6 +7,8 @@ Rows F1 to F6 come from a review of the final revision's specification (Coffeebe
 
 Rows C1 to C10 come from a review of the spare cells and the common clock structure (Coffeeberry projector slice: plan, sections Spare cells and Clock trees), made before the flow was changed for release 1.1. The reviewer worked a new control bit wired from spares, the reach from the densest logic, the insertion of a gated branch and a macro in each revision, and the hold of a scan link across taps.
 
+Rows C11 to C19 come from a review of the clock balance after routing (Coffeeberry projector slice: plan, section Clock trees), made after the flow change of commit 087300d and before its sign-off with the record. The reviewer worked the balance at FF, a macro whose clock buffer is made smaller, the lower hold margin on port and scan paths, the SLVT limit, and a later metal-only change on the balanced tree.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -181,3 +183,48 @@ Rows C1 to C10 come from a review of the spare cells and the common clock struct
      - Where the builder drives leaf buffers straight from a tap, a macro's clock buffer would hang on the tap's input net, the far end of a 119 um trunk wire, and slow every register under that tap by about 15 ps.
      - The macro's buffer is never hung on a trunk net, and the macros are hung before the balance and trim steps.
      - the layout of both revisions (``flow/cts.tcl``), ``make clock-report`` (macro lead)
+   * - C11
+     - high
+     - The balance keeps a swap for its window alone. Pulling geometry's beat gates 15 to 24 ps earlier takes that much setup from every path that they capture, and the plan named no repair after it.
+     - The plan states the ECO stage's setup and hold repairs after the balance, and the run record gives setup before and after the ECO.
+     - run record: Spare cells and common clock trunk, section Balance after routing (base -5.3 ps before the ECO, +5.2 ps after); the sign-off with the record of commit 087300d
+   * - C12
+     - high
+     - The window follows each revision's own mean, so nothing holds the insertion that both revisions are built to (352 and 200 ps, 7.5 ps each side) after the balance, and nothing measured FF.
+     - The plan gives the mean's move (base 348.9 to 346.5 ps at SS) and the FF spread after the balance. ``make clock-report`` gives both revisions at both corners. It does not fail on a mean outside the band, which stays open.
+     - ``make clock-report`` in the sign-off with the record of commit 087300d
+   * - C13
+     - medium
+     - A hold path between a branch swapped to SL and one swapped to R has no margin for SL and R drifting apart beyond the corners.
+     - None. Each flavor is timed with its own views at each corner and the same derates, and the kit gives no variation between flavors beyond that. The plan states it.
+     - plan, section Clock trees
+   * - C14
+     - medium
+     - The plan said the macro lead covers most of the 50 ps of macro hold, which no lead of -3 to 19 ps does. A lead capped at 14 ps and smaller macro buffers leave more hold to pad on every macro input.
+     - Wording corrected: the lead covers part of the 50 ps and hold repair pads the rest. The lead window keeps release 1.0's range, for which the macro pins' setup and hold were closed.
+     - plan, section Clock trees; sign-off ``slack`` and ``macros``
+   * - C15
+     - medium
+     - A smaller macro clock buffer has its input net routed again, which moves the other registers on that net after the balance measured them.
+     - That net is a tree net, never a trunk net, and the clock report after the ECO measures its registers again. The sign-off's electrical check covers the slew at the macro pin.
+     - ``make clock-report`` (macro lead and spread after the ECO); sign-off ``electrical``
+   * - C16
+     - medium
+     - The hold figures were not defined against the 8 ps uncertainty, and the 2 ps between the ECO's 8 ps target and sign-off's 6.3 ps was not stated.
+     - The plan states that setup and hold figures are slacks after uncertainty and derates, and gives sign-off's 6.3 ps against the layout timer's 8.2 ps. The integration notes give the figure of each revision.
+     - plan, section Clock trees; the sign-off with the record of commit 087300d
+   * - C17
+     - low
+     - The ECO's hold repair runs in functional mode. Scan links across leaf groups that the balance moved apart could miss hold in shift mode.
+     - None in the flow. Scan inputs are timed for hold in functional mode as well (the worst end before the ECO was one), and the sign-off times the shift mode on its own.
+     - sign-off ``slack`` (both modes)
+   * - C18
+     - low
+     - The derates alone part early and late arrival by 10% of the insertion (about 38 ps at 385 ps), not by 48 to 63 ps.
+     - The plan states that the 48 to 63 ps are read from the timer on the routed base and exceed the derates alone, and the balance takes each register's own arrivals.
+     - plan, section Clock trees
+   * - C19
+     - medium
+     - A metal-only change cannot rerun the balance or the ECO stage's repairs, which change base layers, and the spares hold no clock buffer of the tree's sizes.
+     - The plan states that a metal-only change keeps the tree as it stands, uses spares alone, and needs new base layers for a change to a clock net.
+     - plan, section Spare cells

@@ -172,7 +172,7 @@ Both revisions have the same clock structure, so the chip's top can balance its 
 - ``clk`` enters at the south centre. A root buffer beside the pin drives a buffer at the centre of the core, about 100 um north, which drives four taps, one for each quarter of the core (134 x 103 um). A tap stands at the centre of its quarter. The south-east quarter's centre falls on the first tile buffer, so its tap moves past the buffer's west edge and stands at (185.9, 53.7), beside the tile registers and the lanes' east end. The view registers above the bank row belong to the two northern taps and the tile stream registers to the eastern ones. The border between the southern and northern quarters runs through the band of merge accumulators under the bank row, so many one-cycle paths from the crossbar into the merges cross it. They share only the root and the centre buffer, and the derates on the rest cost them about 15 ps against a path inside one quarter.
 - Every register and clock gate on ``clk`` is moved to the tap of its quarter before the builder runs. A clock gate whose registers lie in several quarters gets a copy in each of them, placed at the centre of its registers there, with the same enable and test enable. A gated branch is then as local as the rest of its quarter, and the builder balances it against the quarter's ungated registers.
 - The trunk cells are BUFx16f, placed by the script, legalised with the other cells and kept from every later step. A point that falls on a macro moves sideways past the macro's nearer edge. The builder adds an inverter pair after the centre buffer, because the wire to a tap is long.
-- The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. That lead covers most of the 50 ps of hold that the macro pins ask for. The macros are hung before the balance and trim steps below, which therefore see their load.
+- The macro clock pins are taken off the net while the builder runs and are hung on the tree afterwards. Each macro takes its clock from the input net of the buffer that drives its nearest leaf buffer, or from the leaf buffer's own input where that net is a trunk net, through a BUFx12f of its own beside that buffer, so it arrives about one leaf stage ahead of the registers that drive its inputs. That lead covers part of the 50 ps of hold that the macro pins ask for, and hold repair pads the rest. The macros are hung before the balance and trim steps below, which therefore see their load.
 - ``hclk`` has a root buffer beside its pin and one tap at the centre of its registers, which stand together by the AHB-Lite pins. Its registers and clock gates move to the tap.
 
 Sixteen taps in two steps of four were tried first. They gave 104 ps between the earliest and the latest register at the tree step (derated, layout timer) against 84 ps with four taps, because more of the one-cycle paths then cross a border that only the root and the centre buffer share. With the builder alone (the tree of release 1.0) the final revision's registers sat one stage deeper than the base's.
@@ -184,9 +184,12 @@ The steps are set at SS. At FF a delay buffer adds about half of its SS delay, w
 Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on, take it back:
 
 - A balance stage (``flow/balance.tcl``) reads the extracted block at SS alone and swaps the threshold-voltage flavor (R, L or SL) of clock cells below the taps, gate copies and gate delay buffers included. The flavors of a cell share its footprint and pins, so no cell moves and no wire changes. Each register should arrive within a window centred between the mean late and mean early arrival, and each macro clock pin should lead the registers that drive its inputs by 1 to 14 ps. The window narrows from 84 to 70 ps. Each round keeps every swap that lowers the picoseconds outside by half a picosecond or more, as long as no two swaps share a sink.
-- In the ECO stage, a macro whose clock buffer is already of the slowest flavor and still leads by more than 14 ps gets a smaller buffer that fits the same place, and its two nets are routed again.
+- In the ECO stage, a macro whose clock buffer is already of the slowest flavor and still leads by more than 14 ps gets a smaller buffer that fits the same place, and its two nets are routed again. Its input net is a tree net, never a trunk net, and the clock report after the ECO measures that net's other registers again.
+- The ECO stage's repairs follow: slew, setup with a margin of 5 ps and hold with a margin of 8 ps. A swap that moves a branch earlier or later takes or gives setup on the paths that it captures or launches, and the setup repair mends what the balance costs. Setup and hold figures are slacks at SS and FF after the uncertainties and derates.
 
-The spread of 79.6 ps that the base had in release 1.0 leaves only about 24 ps for the registers' late arrivals to differ, since at an insertion of about 385 ps the derates alone part a register's early and late arrival at SS by 48 to 63 ps (56 ps on average). The last window, 70 ps, asks for about 14 ps. The balance ends above it, at about 72 ps, where the cells above the outlying registers have no faster or slower flavor left. The ECO's hold repair then pads only the ends that miss 8 ps. Padding every end that met its margin had added 1,277 buffers on the balanced base where 5 ends missed. Sign-off's hold margin in the base falls from 12.4 ps to about 6 ps, which the integration notes state for the chip's own timing.
+The spread of 79.6 ps that the base had in release 1.0 leaves only about 24 ps for the registers' late arrivals to differ, since the timer parts a register's early and late arrival at SS by 48 to 63 ps (56 ps on average, read on the routed base at an insertion of about 385 ps). That is more than the derates' 10% of the insertion, so the balance takes each register's own early and late arrival from the timer. The last window, 70 ps, asks for about 14 ps. The balance ends above it, at about 72 ps, where the cells above the outlying registers have no faster or slower flavor left. The ECO's hold repair then pads only the ends that miss 8 ps. Without that limit it had also padded ends that met the margin, 1,277 buffers on the balanced base where 5 ends missed. Sign-off's hold slack in the base falls from 12.4 ps to 6.3 ps, 1.9 ps under the layout timer's, and the integration notes state it for the chip's own timing.
+
+The window follows each revision's own mean, so the balance moves the mean a little: the base's ``clk`` registers went from 348.9 to 346.5 ps at SS, still inside the 352 ps with 7.5 ps that both revisions are built to. The balance reads SS alone, and the spread at FF narrowed with it (base 60.7 to 48.8 ps). Each flavor is timed with its own views at each corner and the same derates, and the kit gives no variation between flavors beyond that, so a hold path between branches of different flavors has no further margin. The lead window keeps release 1.0's range, for which the macro pins' setup and hold were closed.
 
 .. list-table:: Insertion, mean over the registers (targets in ``flow/clock_insertion.tcl``, routed figures from ``make clock-report`` on the layouts of commit 01b9a3f and on the clean-checkout build of commit 43a5dc5, which gave the same, base and final)
    :header-rows: 1
@@ -205,9 +208,9 @@ The spread of 79.6 ps that the base had in release 1.0 leaves only about 24 ps f
      - 181 ps within 7.5 ps (182.7 and 179.9 ps)
      - 99 ps within 7.5 ps (98.1 and 100.0 ps)
 
-Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the comso the common delay moves the port timing with the clock.
+Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the common delay moves the port timing with the clock.
 
-Against the tree of release 1.0 the final revision gained on every clock figure, and the base lost on three (run record: Spare cells and common clock trunk). The base's register spread at SS with derates grew from 79.6 to 115.5 ps (the final's is 89.8 ps), its macros arrive between 2.9 ps after and 19.2 ps before their registers (1.2 ps after to 16.2 ps before), and it takes 5,195 hold buffers (4,467). Most of the spread comes with routing, after the steps above.
+Against the tree of release 1.0 the final revision gained on every clock figure, and the base lost on three (run record: Spare cells and common clock trunk). The base's register spread at SS with derates grew from 79.6 to 115.5 ps (the final's is 89.8 ps), its macros arrive between 2.9 ps after and 19.2 ps before their registers (1.2 ps after to 16.2 ps before), and it takes 5,195 hold buffers (4,467). Most of the spread comes with routing, after the steps above. Release 1.1 keeps these figures. From commit 087300d the balance after routing brings the spread to 71.7 ps (base) and 73.0 ps (final), the macro leads to 0.5 to 11.0 ps and 2.3 to 10.9 ps before their registers, and the base's hold buffers to 4,074 (run record: Spare cells and common clock trunk, section Balance after routing).
 
 Scan
 ----
@@ -314,7 +317,8 @@ Global placement spreads the logic at a target density of 0.60, so outside the m
 - Every input of a spare, the flops' clock, scan input and scan enable included, goes low through one of its group's tie cells, and every output is left open. A spare flop is on no clock and in no chain, so it draws no clock power and shifts nothing.
 - The kit has no flop with an enable. A spare flop that must hold its value takes its clock from the gated net of the registers that it joins (the CTRL write gate for a register bit, the transfer gates of the held image and the received copy), so that it needs no feedback mux. Otherwise it takes the nearest leaf net of its own clock that no gate stops. It can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
 - A bit with its register, held-image bit, received copy, read-back (AO22), decode (AND2) and reset term (AND2 or NOR2) takes three flops and four gates of one group, so one group serves it. The 12 groups in the tile buffers' channels have no flops, so the flops nearest to the channels' cells are those in the rows above the tile buffers, up to 70 um away.
-- The spares are placed fixed and are marked don't-touch after wiring, so detailed placement, repair, the tree builder, hold repair and the ECO stage neither move, size, buffer nor remove them. The scan stitch and reorder take flops by their clock domain, and the domain script leaves the spare flops out by name.
+- The spares are placed fixed and are marked don't-touch after wiring, so detailed placement, repair, the tree builder, hold repair and the ECO stage neither move, size, buffer nor remove them.
+- A metal-only change reruns neither the clock balance nor the ECO stage's repairs, which change the base layers. It keeps the tree as it stands and uses spares alone. The spares hold no clock buffer of the tree's sizes, so a change to a clock net needs new base layers. The scan stitch and reorder take flops by their clock domain, and the domain script leaves the spare flops out by name.
 - Every spare is named ``spare_CC_LL_CELL_N`` (grid column, grid line, cell, index) and its ties ``spare_CC_LL_tieN``, so a change finds the nearest group by query (``get_cells spare_*``) or from the list that the flow writes beside the database (``spares.txt``, name, cell and place).
 - Our floorplan check (``make check-floorplan``, ``make check-routed``) counts the spares by cell type against that list and fails when one is missing, moved, resized or connected to anything but its ties. It also measures the spare area against the standard-cell area (fillers, taps and spares not counted), which must lie between 1% and 2%, and the distance from every placed cell to the nearest group's centre, which must be 40 um at most. The scan counts of the same check leave the spare flops out, since they are in no chain. The SLVT share counts the 2,832 spares among the cells, since they are cells of the block. They are all RVT, so they raise the number of SLVT cells that the 25% allows by about 700, which the block does not come near.
 - ``make clock-report`` leaves out the spare flops' clock pins by name, since they are tied. A change that uses spares takes them off the list in its own database, so that the check counts them as cells of the block, and it clears their don't-touch mark for its own wiring. Its sign-off configuration names the registers that they become where the equivalence or crossing checks need a name.

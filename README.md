@@ -121,7 +121,7 @@ Closed:
 - Release 1.1 at commit b9a03ef: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations, the record check included, and our own checks passed on both (run record of the releases, section Release 1.1: the release run). The record itself came from the clean-checkout sign-off of commit 43a5dc5, which has the same flow.
 - Spare cells (release 1.1): 90 groups on a 24 um grid in both revisions, 2,832 cells with tied inputs and open outputs, placed after global placement and kept from every later step, 1.65% and 1.53% of the standard-cell area, every placed cell within 29.9 um of a group. Our floorplan check counts them by type against the flow's list and fails on a moved, removed or connected spare (plan, section Spare cells).
 - Common clock structure (release 1.1): a trunk that the flow builds from the floorplan in both revisions, the builder left to the leaves of four quarters, with gate copies per quarter and trims to one insertion per clock. The final revision's mean register insertion now lies within 6 ps of the base's for both clocks at SS and FF, and its macros' within 9 ps, against 116 ps (clk) and 77 ps (hclk) in release 1.0. `make clock-report` prints both revisions side by side (plan, section Clock trees; record: Spare cells and common clock trunk).
-- Review of both before the flow change: rows C1 to C10 in doc/design_review.rst.
+- Review of both before the flow change: rows C1 to C10 in doc/design_review.rst. Review of the clock balance after routing, after its flow change and before its sign-off: rows C11 to C19.
 - CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
 
 Open:
@@ -131,7 +131,7 @@ Open:
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
 - Release 1.1 misses three clock figures of release 1.0's base (record: Spare cells and common clock trunk). Its base's register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its base's macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. Its base takes 5,195 hold buffers against 4,467; 1,131 of them come from the ECO stage's hold repair, which padded ends that met its margin. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps of the tree stage do not see.
-- Commit 087300d adds a clock balance after routing: flavor swaps of the clock cells on the extracted block, smaller clock buffers for macros that still lead too far, and an ECO hold repair that pads only the ends that miss its margin. On a working-tree build it gives spreads of 71.7 ps (base) and 73.0 ps (final), macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps, and 4,074 hold buffers in the base (table above). The price is hold margin: 8.2 ps in the layout timer and 6.3 ps in a sign-off subset of the base, against 12.4 ps in release 1.1. Its clean-checkout sign-off with the record is running, and the release run of the commit that will hold that record is not made.
+- Commit 087300d adds a clock balance after routing: flavor swaps of the clock cells on the extracted block, smaller clock buffers for macros that still lead too far, and an ECO hold repair that pads only the ends that miss its margin. On a working-tree build it gives spreads of 71.7 ps (base) and 73.0 ps (final), macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps, and 4,074 hold buffers in the base (table above). The price is hold margin: 8.2 ps in the layout timer and 6.3 ps in a sign-off subset of the base, against 12.4 ps in release 1.1. Its clean-checkout sign-off with the record is running, and the release run of the commit that will hold that record is not made. A review of the balance (rows C11 to C19 of the design review) led to corrections of the plan; `make clock-report` still does not fail when a revision's mean insertion leaves the band that both are built to (C12), and a hold path between branches of different flavors has no margin beyond the kit's views and the derates (C13).
 - Release 1.0's final revision keeps its larger insertion, about 116 ps (clk) and 77 ps (hclk) above its base at SS, since its tree builder cut its registers into smaller leaf groups with one stage more (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). The integration notes give each revision's insertion for release 1.0, and one for both from release 1.1 on.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
