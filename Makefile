@@ -52,7 +52,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density
+.PHONY: synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -263,7 +263,7 @@ vectors-check:
 	rm -rf $(BUILD)/cases
 	mkdir -p $(BUILD)/cases
 	python3 $(dir $(DESIGN_JSON))model/make_cases.py --out $(BUILD)/cases > $(BUILD)/cases.log
-	diff -r -q -x README.rst -x floorplan_bad -x routed_bad $(BUILD)/cases $(CASES_DIR)
+	diff -r -q -x README.rst -x floorplan_bad -x routed_bad -x clock_band_bad $(BUILD)/cases $(CASES_DIR)
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff_bench
@@ -285,6 +285,13 @@ flow-slack: $(LAYOUT_DIR)/13_finish.odb
 	  exit $$status
 
 # The same check with an empty list must fail while the slack is negative.
+# The committed case puts the final revision's clk mean at SS outside the band that both
+# revisions are built to.
+clock-compare-bad:
+	! tclsh scripts/clock_compare.tcl tests/cases/clock_band_bad/base tests/cases/clock_band_bad/final > $(BUILD)/clock_compare_bad.log 2>&1
+	grep -q "^FAIL clock_band final clk slow" $(BUILD)/clock_compare_bad.log
+	grep -c "^PASS clock_band" $(BUILD)/clock_compare_bad.log
+
 flow-slack-bad: $(LAYOUT_DIR)/13_finish.odb
 	! $(MAKE) --no-print-directory flow-slack PENDING=/dev/null
 
@@ -324,6 +331,7 @@ CI_CHECKS := vectors-check reset-check reset-check-bad bench-signoff equiv finis
 ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-revision final-ci-revision
 	$(MAKE) final-check-routed
+	$(MAKE) clock-compare-bad
 
 ci-revision:
 	$(MAKE) -j 1 $(CI_CHECKS)

@@ -191,8 +191,8 @@ Rows C11 to C19 come from a review of the clock balance after routing (Coffeeber
    * - C12
      - high
      - The window follows each revision's own mean, so nothing holds the insertion that both revisions are built to (352 and 200 ps, 7.5 ps each side) after the balance, and nothing measured FF.
-     - The plan gives the mean's move (base 348.9 to 346.5 ps at SS) and the FF spread after the balance. ``make clock-report`` gives both revisions at both corners. It does not fail on a mean outside the band, which stays open.
-     - ``make clock-report`` in the sign-off with the record of commit 087300d
+     - The plan gives the mean's move (base 348.9 to 346.5 ps at SS) and the FF spread after the balance. ``make clock-report`` gives both revisions at both corners and fails when a revision's mean register insertion leaves the band of either clock at either corner.
+     - ``make clock-report`` (item ``clock_band``), ``make clock-compare-bad``
    * - C13
      - medium
      - A hold path between a branch swapped to SL and one swapped to R has no margin for SL and R drifting apart beyond the corners.

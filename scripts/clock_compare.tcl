@@ -37,3 +37,25 @@ foreach corner {slow fast} {
     puts [format "%-34s %-30s %-30s %s" $key [lrange $value 0 2] [lrange $other 0 2] $difference]
   }
 }
+
+# INSERTION BAND
+# Both revisions are built to one mean register insertion per clock and corner, within 7.5 ps
+# (plan, section Clock trees), so the chip's top balances either to the same figure.
+set targets {clk slow 352 clk fast 200 hclk slow 181 hclk fast 99}
+set failures 0
+foreach {clock corner target} $targets {
+  foreach {revision dir} [list base $base_dir final $final_dir] {
+    set key [list $clock $corner registers_mean_ps]
+    set lines [figures $dir $corner]
+    if {![dict exists $lines $key] || ![string is double -strict [lindex [dict get $lines $key] 0]]} {
+      puts "FAIL clock_band $revision $clock $corner has no registers_mean_ps"
+      incr failures
+      continue
+    }
+    set mean [lindex [dict get $lines $key] 0]
+    set verdict [expr {abs($mean - $target) <= 7.5 ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s clock_band %s %s %s mean %.1f ps, built to %d ps within 7.5 ps" $verdict $revision $clock $corner $mean $target]
+  }
+}
+if {$failures} { exit 1 }
