@@ -122,7 +122,7 @@ Closed:
 - Spare cells (release 1.1): 90 groups on a 24 um grid in both revisions, 2,832 cells with tied inputs and open outputs, placed after global placement and kept from every later step, 1.65% and 1.53% of the standard-cell area, every placed cell within 29.9 um of a group. Our floorplan check counts them by type against the flow's list and fails on a moved, removed or connected spare (plan, section Spare cells).
 - Common clock structure (release 1.1): a trunk that the flow builds from the floorplan in both revisions, the builder left to the leaves of four quarters, with gate copies per quarter and trims to one insertion per clock. The final revision's mean register insertion now lies within 6 ps of the base's for both clocks at SS and FF, and its macros' within 9 ps, against 116 ps (clk) and 77 ps (hclk) in release 1.0. `make clock-report` prints both revisions side by side (plan, section Clock trees; record: Spare cells and common clock trunk).
 - Review of both before the flow change: rows C1 to C10 in doc/design_review.rst. Review of the clock balance after routing, after its flow change and before its sign-off: rows C11 to C19.
-- CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's.
+- CI (`.ci/run`, about 25 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
 
 Open:
 
