@@ -225,3 +225,8 @@ Release 1.1 is therefore commit b9a03ef. It keeps the three clock figures that i
 release 1.0 (record: Spare cells and common clock trunk): the base's register spread at SS of
 115.5 ps against 79.6 ps, its macro lead of 2.9 ps after to 19.2 ps before, against 1.2 ps after
 to 16.2 ps before, and its 5,195 hold buffers against 4,467.
+
+Commit 087300d: the sign-off with the record
+--------------------------------------------
+
+We cloned the repository at commit 087300d (clock balance after routing) into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8``. The base passed with 28 checks (setup +6.8 ps, hold +6.3 ps, 259.98 mW, record written) and the final revision with 29 (setup +9.3 ps, hold +2.8 ps, 263.63 mW, frozen included). Our own checks passed on both, with the same clock figures as the working tree, and ``make final-check-routed`` found 1,193 pin shapes equal to the base's. The command took 146.4 minutes and ended with exit 0; the machine's memory in use peaked at 26.3 GB, while a CI dry run shared the machine for its first hour. The final revision's hold at sign-off is 4.4 ps under the layout timer's 7.2 ps. Not run: the release run of the commit that holds this record.

@@ -2,34 +2,34 @@ name,figure,value
 coffeeberry,bench_switch_cycles,6
 coffeeberry,bench_viewset_cycles,1040
 coffeeberry,bench_viewset_cycles_two_pass,2054
-coffeeberry,cell_area_um2,20776.7
+coffeeberry,cell_area_um2,20690.8
 coffeeberry,core_area_um2,55618
 coffeeberry,die_area_um2,57691.9
 coffeeberry,excepted_endpoints,1056
 coffeeberry,exceptions,14
-coffeeberry,hold_slack_ns,0.012372
+coffeeberry,hold_slack_ns,0.006256
 coffeeberry,max_delays_ns,0.666
 coffeeberry,period_ns,0.666
-coffeeberry,power_mw,260.183
-coffeeberry,setup_slack_ns,0.004955
+coffeeberry,power_mw,259.981
+coffeeberry,setup_slack_ns,0.00678
 coffeeberry,synth_cells,111751
 coffeeberry,timed_endpoints,115874
-coffeeberry,wire_length_um,1.26144e+06
+coffeeberry,wire_length_um,1.26019e+06
 coffeeberry_final,bench_switch_cycles,6
 coffeeberry_final,bench_switch_cycles_weighted,6
 coffeeberry_final,bench_viewset_cycles,1040
 coffeeberry_final,bench_viewset_cycles_two_pass,2054
 coffeeberry_final,bench_viewset_cycles_weighted,1040
-coffeeberry_final,cell_area_um2,22474.3
+coffeeberry_final,cell_area_um2,22401.7
 coffeeberry_final,core_area_um2,55618
 coffeeberry_final,die_area_um2,57691.9
 coffeeberry_final,excepted_endpoints,2088
 coffeeberry_final,exceptions,14
-coffeeberry_final,hold_slack_ns,0.013894
+coffeeberry_final,hold_slack_ns,0.00284
 coffeeberry_final,max_delays_ns,0.666
 coffeeberry_final,period_ns,0.666
-coffeeberry_final,power_mw,263.81
-coffeeberry_final,setup_slack_ns,0.010263
+coffeeberry_final,power_mw,263.633
+coffeeberry_final,setup_slack_ns,0.009281
 coffeeberry_final,synth_cells,124502
 coffeeberry_final,timed_endpoints,122140
-coffeeberry_final,wire_length_um,1.29601e+06
+coffeeberry_final,wire_length_um,1.29476e+06

@@ -8,7 +8,7 @@ The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DE
 
 **Status. Release 1.0 is commit 2b98704 and release 1.1 is commit b9a03ef.** Release 1.1 adds spare cells for metal-only changes to both revisions and a clock trunk that the flow builds the same way in both, so that the final revision's clock insertion is the base's and it can replace the base at the chip's top (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of commit b9a03ef ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included), our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.1: the release run). Release 1.1 misses three clock figures of release 1.0's base: register spread, macro lead and hold buffers (see Open). Release 1.0 is still built by its own commit.
 
-After release 1.1, commit 087300d adds a clock balance on the routed block (plan, section Clock trees; record: Spare cells and common clock trunk, section Balance after routing). On a working-tree build it meets the three figures in both revisions, and a sign-off subset of its base passed; its clean-checkout sign-off with the record is running and its release run is not made, so it is not a release.
+After release 1.1, commit 087300d adds a clock balance on the routed block (plan, section Clock trees; record: Spare cells and common clock trunk, section Balance after routing). On a working-tree build it meets the three figures in both revisions, and a sign-off subset of its base passed; its clean-checkout `make signoff THREADS=8` with the record (146.4 minutes, memory in use at most 26.3 GB) gave SIGNOFF PASS on the base (28 checks, setup +6.8 ps, hold +6.3 ps) and on the final revision (29, setup +9.3 ps, hold +2.8 ps), our own checks passed on both and the pins equal the base's; `runs/signoff.csv` holds its figures. Its release run is not made, so it is not a release. The final revision's hold at sign-off is thin (+2.8 ps against +7.2 ps in the layout timer).
 
 Release 1.0: both revisions are signed off: one clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit built both from RTL to GDS and hand-off views, passed our own checks on both, and ended in SIGNOFF PASS on each configuration with the release bars (`signoff run --release`): the base revision with 29 checks passed, the final revision with aperture weighting with 30, the frozen pins, pin order and outline included, and nothing open (record: Release 1.0). The final revision's 1,193 routed pin shapes equal the base's.
 
@@ -131,7 +131,7 @@ Open:
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
 - Release 1.1 misses three clock figures of release 1.0's base (record: Spare cells and common clock trunk). Its base's register spread at SS with derates is 115.5 ps against 79.6 ps in release 1.0, and the final revision's is 89.8 ps (115.7 ps in release 1.0). Its base's macro lead runs from 2.9 ps after to 19.2 ps before its registers, against 1.2 ps after to 16.2 ps before. Its base takes 5,195 hold buffers against 4,467; 1,131 of them come from the ECO stage's hold repair, which padded ends that met its margin. Setup at sign-off fell from +7.5 to +5.0 ps. Most of the spread comes with routing, which the balance and trim steps of the tree stage do not see.
-- Commit 087300d adds a clock balance after routing: flavor swaps of the clock cells on the extracted block, smaller clock buffers for macros that still lead too far, and an ECO hold repair that pads only the ends that miss its margin. On a working-tree build it gives spreads of 71.7 ps (base) and 73.0 ps (final), macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps, and 4,074 hold buffers in the base (table above). The price is hold margin: 8.2 ps in the layout timer and 6.3 ps in a sign-off subset of the base, against 12.4 ps in release 1.1. Its clean-checkout sign-off with the record is running, and the release run of the commit that will hold that record is not made. A review of the balance (rows C11 to C19 of the design review) led to corrections of the plan; `make clock-report` now fails when a revision's mean insertion leaves the band that both are built to (C12; added after commit 087300d, so its sign-off with the record does not run it), and a hold path between branches of different flavors has no margin beyond the kit's views and the derates (C13).
+- Commit 087300d adds a clock balance after routing: flavor swaps of the clock cells on the extracted block, smaller clock buffers for macros that still lead too far, and an ECO hold repair that pads only the ends that miss its margin. On a working-tree build it gives spreads of 71.7 ps (base) and 73.0 ps (final), macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps, and 4,074 hold buffers in the base (table above). The price is hold margin: 8.2 ps in the layout timer and 6.3 ps in a sign-off subset of the base, against 12.4 ps in release 1.1. Its clean-checkout sign-off with the record passed on both revisions (final hold +2.8 ps at sign-off), and the release run of the commit that holds that record is not made. A review of the balance (rows C11 to C19 of the design review) led to corrections of the plan; `make clock-report` now fails when a revision's mean insertion leaves the band that both are built to (C12; added after commit 087300d, so its sign-off with the record does not run it), and a hold path between branches of different flavors has no margin beyond the kit's views and the derates (C13).
 - Release 1.0's final revision keeps its larger insertion, about 116 ps (clk) and 77 ps (hclk) above its base at SS, since its tree builder cut its registers into smaller leaf groups with one stage more (record: Clock tree, macro clocks and scan order, section Final revision: why its insertion is larger). The integration notes give each revision's insertion for release 1.0, and one for both from release 1.1 on.
 - Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
