@@ -213,6 +213,8 @@ Port budgets
 
 Both SDC files assume a BUFx4_ASAP7_75t_R driving every input (pin Y) and 4 fF on every output, about 20 um of M4/M5 wire. Every port delay is counted from the block's mean clock arrival. The SDC takes it against the register clock pin nearest the mean at both corners (``at_mean_arrival``), and the SDC that ``make views`` writes names that pin as ``-reference_pin``, so the top can read it without the sign-off's procedures. The figures are the top's share of the period, as the maximum input and output delay. The block has the rest, less the 20 ps setup uncertainty. Every minimum delay is 0.
 
+The sign-off times each corner in a session of its own and takes the pin nearest that corner's mean, so its reference differs from the hand-off SDC's pin by a few picoseconds. In the clean-checkout sign-off with the record of commit 087300d, the final revision's fast session took a pin whose clock arrives 4.4 ps before the SDC's, which leaves the view stream's inputs with the least hold of the block at FF: +2.8 ps on ``s_view_tlast`` with the BUFx4 driver (run record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast Liberty view, written without the driving cell, carries a hold requirement of up to 3.3 ps past the 0 ps minimum delay on ``s_view_tdata`` pins of the final revision and 0.9 ps in the base. A top that drives these pins with a fast edge over little wire should check their hold against the fast view or flat, not against the SDC budget alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 34 10 17 17

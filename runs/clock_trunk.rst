@@ -261,3 +261,16 @@ Results on the working-tree build of commit 087300d, both revisions (``make cloc
 The balance stage takes about two minutes a revision. The base's clock cells took 181 swaps and the final's 184. The means of the two revisions stay within 7.2 ps of each other at SS and 2.0 ps at FF, inside the integration notes' 352 and 200 ps with 7.5 ps. A sign-off subset of the balanced base (``signoff run --only slack,electrical,corners,parasitics``) passed, with setup +6.8 ps and hold +6.3 ps against the layout timer's +5.2 and +8.2 ps. Our own floorplan, routed, scan and final-netlist checks passed on both revisions of the working tree, and the final revision's pins equal the base's. The clean-checkout sign-off with the record of commit 087300d is in the run record of the releases.
 
 Although the balance reads SS alone, the spread at FF narrowed too (release 1.1 figures from the release run's own checks). Not done: the hold margin at sign-off fell from 12.4 ps to 6.3 ps in the base. The tree stage keeps its gate balance, whose delay buffers cause the latest branches; a finer choice of delay there was not tried.
+
+Hold at sign-off after the balance
+----------------------------------
+
+The clean-checkout sign-off with the record of commit 087300d (run record of the releases, section Commit 087300d: the sign-off with the record) read hold at FF of +6.3 ps in the base and +2.8 ps in the final revision, where the layout timer had read +8.2 and +7.2 ps after the ECO. We read the sign-off's hold reports and constraints as read (``timing/func/FF`` of each configuration) beside the layout's end reports (``final_hold_ends.txt``) of that run's build. Nothing was rerun for this, apart from two reporting sessions on the finished final revision of that build, named below.
+
+- Base: the sign-off's worst hold end is the tile buffer 1 macro's write data (``wd_in[76]``, +6.3 ps). The layout timer has the same end at +8.7 ps, so its extraction and timing read this path 2.4 ps better than the sign-off's. Its own worst end, an input of the tile stream (``u_tile_in.m_data[215]``, +8.2 ps), is not among the sign-off's worst.
+- Final revision: the sign-off's worst hold end is an input of the view stream, ``s_view_tlast`` into ``u_view_in.skid_data[256]`` (+2.8 ps). The layout timer has it at +7.7 ps. The data arrive 3.5 ps earlier in the sign-off (238.9 against 242.4 ps) and the end requires 1.4 ps later (236.1 against 234.7 ps). The next end, tile buffer 1's write data (``wd_in[6]``, +5.2 ps), reads +7.2 ps in the layout timer, 2.0 ps better, like the base's.
+- The input delays count from a register clock pin near the mean arrival (``at_mean_arrival``). The layout stages time both corners in one session, which takes one pin for both: in the final revision ``u_datapath.g_merge[12].u_merge.entry[10][0]``, whose clock arrives at 196.6 ps at FF in the layout timer. The sign-off times each corner in a session of its own and takes the pin nearest that corner's mean: ``u_datapath.g_merge[0].u_merge.entry[8][46]`` at SS and ``u_datapath.g_merge[5].u_merge.entry[6][0]`` at FF, whose clock arrives at 192.2 ps. So the sign-off starts the input paths 4.4 ps earlier. Its extraction makes the input's own path 0.9 ps slower (46.7 against 45.8 ps), and the end's clock 2.0 ps later (222.1 against 220.1 ps) with 0.7 ps less hold time: 3.5 ps earlier arrival and 1.4 ps later requirement, 4.9 ps in all. We took the layout timer's path from one session like the ECO's, both corners loaded, on the finished final revision of that build.
+
+So the final revision's thin hold is mostly the port reference, not the balance's swaps: the five worst ``clk`` ends at FF in the sign-off's report of each revision are input ports and tile buffer write data, at +2.8 to +6.6 ps (final) and +6.3 to +8.3 ps (base), so every register-to-register end keeps at least 6.6 ps at sign-off. The ECO's 8 ps margin was set to cover the extraction alone, as its comment in ``flow/eco.tcl`` says, and the reference pin's 4.4 ps were not in it. Not done: the ECO's hold repair could time the input ports against the fast corner's own reference pin, or take a margin of 8 ps plus the difference of the two reference pins on the input ends. Either changes the flow, so it needs its own sign-off with the record and release run.
+
+The fast timing view is written without the port driving cell. Its session on the finished final revision of that build (``views_fast.log``, and one report of the same session's paths) reads hold of -3.3 ps on ``s_view_tdata[160]`` into ``u_view_in.m_data[160]``, -2.1 and -0.6 ps on ``s_view_tdata[119]`` into its skid and data registers, with the inputs driven by an ideal edge at the 0 ps minimum delay. The base's session reads -0.9 ps. That is the view's hold requirement at those pins: the chip's own driver and wire delay the edge, and with the SDC's BUFx4 driver the sign-off reads +2.8 ps.
