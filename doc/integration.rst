@@ -161,7 +161,7 @@ The table gives release 1.0. Its insertion figures are those of ``make clock-rep
 
 The top balances its tree to the block's mean insertion. Each block's ``clk`` pin is taken as a sink whose own insertion is 308.7 ps at SS and 177.0 ps at FF (``hclk`` 98.7 ps and 52.8 ps), so that the block's registers are clocked with the top's. The port budgets below count from that mean arrival.
 
-From release 1.1 on, both revisions are built to one insertion (Coffeeberry projector slice: plan, section Clock trees), so the top balances either revision to the same figure. ``make clock-report`` on the clean-checkout build of commit 43a5dc5, whose sign-off with the record is described in the README, gave these means over the registers:
+From release 1.1 on, both revisions are built to one insertion (Coffeeberry projector slice: plan, section Clock trees), so the top balances either revision to the same figure. ``make clock-report`` on the clean-checkout build of commit 43a5dc5, whose sign-off wrote release 1.1's record (run record of the releases, section Release 1.1: the sign-off with the record), gave these means over the registers in release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +182,7 @@ From release 1.1 on, both revisions are built to one insertion (Coffeeberry proj
 
 The 36 macro clock pins average 343.6 and 352.4 ps at SS and 195.2 and 196.2 ps at FF in the two revisions. The registers of one revision spread further than in release 1.0 (``clk`` at SS 303.6 to 419.1 ps in the base and 311.0 to 400.8 ps in the final revision, with the derates), which the block's own sign-off covers. Release 1.1 also carries 90 groups of spare cells (2,832 cells, all with tied inputs and open outputs) for metal-only changes, named ``spare_CC_LL_CELL_N`` and listed with their places in the layout database's ``spares.txt`` (plan, section Spare cells).
 
-After release 1.1, commit 087300d balances each revision's tree again on the routed block (plan, section Clock trees). The means stay inside the same targets, so the top balances to the same figures: ``clk`` registers at 346.5 and 353.7 ps at SS and 200.2 and 198.2 ps at FF in the base and final revision, ``hclk`` unchanged, macro clock pins at 343.3 and 349.9 ps at SS. The registers then spread over 71.7 ps (base) and 73.0 ps (final) at SS with the derates, and the macros lead their registers by 0.5 to 11.0 ps and 2.3 to 10.9 ps. Hold at FF inside the block is met with less to spare than in release 1.1 (the base's sign-off subset read +6.3 ps against +12.4 ps), so a top whose own timing of the block reads hold a few picoseconds worse than the block alone should be checked flat. These figures come from a working-tree build of that commit, and that commit is not a release.
+Release 1.2 balances each revision's tree again on the routed block (plan, section Clock trees). The means stay inside the same targets, so the top balances to the same figures: ``clk`` registers at 346.5 and 353.7 ps at SS and 200.2 and 198.2 ps at FF in the base and final revision, ``hclk`` registers at 182.7 and 179.9 ps at SS and 98.1 and 100.0 ps at FF, macro clock pins at 343.3 and 349.9 ps at SS. The registers spread over 71.7 ps (base) and 73.0 ps (final) at SS with the derates, and the macros lead their registers by 0.5 to 11.0 ps and 2.3 to 10.9 ps. These figures come from ``make clock-report`` in the release run of commit 33ea0d6. Hold at FF inside the block is met with less to spare than in release 1.1 (+6.3 ps in the base and +2.8 ps in the final revision at sign-off, against +12.4 and +13.9 ps), so a top whose own timing of the block reads hold a few picoseconds worse than the block alone should be checked flat.
 
 Both modes use 20 ps of setup and 8 ps of hold uncertainty, 5% early and late derates on cells and wires, and 10% on the macros (see Estimates). At these constraints the sign-off run timed 115,542 endpoints with +7.5 ps of setup slack at SS and +12.1 ps of hold slack at FF over both modes.
 

@@ -181,7 +181,7 @@ After the builder, three steps bring the insertion to a stated value (``flow/clo
 
 The steps are set at SS. At FF a delay buffer adds about half of its SS delay, while the branches that it balances differ by wire as well as cells, so the balance at FF is looser than at SS. The routed figures at both corners come from ``make clock-report`` (table below), and the root trim adds at most a few picoseconds of spread, since its delay is common.
 
-Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on, take it back:
+Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on (release 1.2), take it back:
 
 - A balance stage (``flow/balance.tcl``) reads the extracted block at SS alone and swaps the threshold-voltage flavor (R, L or SL) of clock cells below the taps, gate copies and gate delay buffers included. The flavors of a cell share its footprint and pins, so no cell moves and no wire changes. Each register should arrive within a window centred between the mean late and mean early arrival, and each macro clock pin should lead the registers that drive its inputs by 1 to 14 ps. The window narrows from 84 to 70 ps. Each round keeps every swap that lowers the picoseconds outside by half a picosecond or more, as long as no two swaps share a sink.
 - In the ECO stage, a macro whose clock buffer is already of the slowest flavor and still leads by more than 14 ps gets a smaller buffer that fits the same place, and its two nets are routed again. Its input net is a tree net, never a trunk net, and the clock report after the ECO measures that net's other registers again.
@@ -210,7 +210,7 @@ The window follows each revision's own mean, so the balance moves the mean a lit
 
 Routing and extraction take the figures below those of the tree step, alike in both revisions. The tolerance of 7.5 ps each side keeps the two revisions within 15 ps of each other. The macro clock pins' mean lies within 9 ps between the revisions (343.6 and 352.4 ps at SS, 195.2 and 196.2 ps at FF). ``make clock-report`` gives insertion and skew at both corners for all sinks, the registers alone, each gated branch and each macro, and prints both revisions side by side when both are built. The port budgets are held against the registers' mean arrival (SDC helper ``at_mean_arrival``), so the common delay moves the port timing with the clock.
 
-Against the tree of release 1.0 the final revision gained on every clock figure, and the base lost on three (run record: Spare cells and common clock trunk). The base's register spread at SS with derates grew from 79.6 to 115.5 ps (the final's is 89.8 ps), its macros arrive between 2.9 ps after and 19.2 ps before their registers (1.2 ps after to 16.2 ps before), and it takes 5,195 hold buffers (4,467). Most of the spread comes with routing, after the steps above. Release 1.1 keeps these figures. From commit 087300d the balance after routing brings the spread to 71.7 ps (base) and 73.0 ps (final), the macro leads to 0.5 to 11.0 ps and 2.3 to 10.9 ps before their registers, and the base's hold buffers to 4,074 (run record: Spare cells and common clock trunk, section Balance after routing).
+Against the tree of release 1.0 the final revision gained on every clock figure, and the base lost on three (run record: Spare cells and common clock trunk). The base's register spread at SS with derates grew from 79.6 to 115.5 ps (the final's is 89.8 ps), its macros arrive between 2.9 ps after and 19.2 ps before their registers (1.2 ps after to 16.2 ps before), and it takes 5,195 hold buffers (4,467). Most of the spread comes with routing, after the steps above. Release 1.1 keeps these figures. From commit 087300d (release 1.2) the balance after routing brings the spread to 71.7 ps (base) and 73.0 ps (final), the macro leads to 0.5 to 11.0 ps and 2.3 to 10.9 ps before their registers, and the base's hold buffers to 4,074 (run record: Spare cells and common clock trunk, section Balance after routing).
 
 Scan
 ----

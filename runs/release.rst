@@ -229,4 +229,51 @@ to 16.2 ps before, and its 5,195 hold buffers against 4,467.
 Commit 087300d: the sign-off with the record
 --------------------------------------------
 
-We cloned the repository at commit 087300d (clock balance after routing) into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8``. The base passed with 28 checks (setup +6.8 ps, hold +6.3 ps, 259.98 mW, record written) and the final revision with 29 (setup +9.3 ps, hold +2.8 ps, 263.63 mW, frozen included). Our own checks passed on both, with the same clock figures as the working tree, and ``make final-check-routed`` found 1,193 pin shapes equal to the base's. The command took 146.4 minutes and ended with exit 0; the machine's memory in use peaked at 26.3 GB, while a CI dry run shared the machine for its first hour. The final revision's hold at sign-off is 4.4 ps under the layout timer's 7.2 ps. Not run: the release run of the commit that holds this record.
+We cloned the repository at commit 087300d (clock balance after routing) into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8``. The base passed with 28 checks (setup +6.8 ps, hold +6.3 ps, 259.98 mW, record written) and the final revision with 29 (setup +9.3 ps, hold +2.8 ps, 263.63 mW, frozen included). Our own checks passed on both, with the same clock figures as the working tree, and ``make final-check-routed`` found 1,193 pin shapes equal to the base's. The command took 146.4 minutes and ended with exit 0; the machine's memory in use peaked at 26.3 GB, while a CI dry run shared the machine for its first hour. The final revision's hold at sign-off is 4.4 ps under the layout timer's 7.2 ps. The release run of the commit that holds this record follows.
+
+Release 1.2: the release run
+----------------------------
+
+Commit 33ea0d6 holds the record of commit 087300d (section above), and its flow is that commit's. The commits between them change a check of the clock report, its failing case and documents, not the layout. We cloned the repository at commit 33ea0d6 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. Nothing stood in ``signoff/pending``. Both configurations ended in SIGNOFF PASS with the release bars, and both reports give ``"release": true`` and no check left unrun.
+
+Base revision (``signoff/coffeeberry.toml``), excerpt of the run's output::
+
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  equiv        6 of 6 items passed, 299 s
+    PASS  lvs          7 of 7 items passed, 948 s
+    PASS  slack        42 of 42 items passed, 1393 s
+    PASS  ir           2 of 2 items passed, 1736 s
+    PASS  clocks       16 of 16 items passed, 3475 s
+    PASS  drc          3 of 3 items passed, 3736 s
+    PASS  routing      6 of 6 items passed, 3827 s
+    PASS  mutants      2 of 2 items passed, 3942 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS coffeeberry: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Final revision (``signoff/coffeeberry_final.toml``)::
+
+    PASS  frozen       3 of 3 items passed, 317 s
+    PASS  slack        42 of 42 items passed, 999 s
+    PASS  gatesim      24 of 24 items passed, 2059 s
+    PASS  ir           2 of 2 items passed, 2175 s
+    PASS  clocks       16 of 16 items passed, 3086 s
+    PASS  drc          3 of 3 items passed, 3328 s
+    PASS  routing      6 of 6 items passed, 3407 s
+    PASS  mutants      2 of 2 items passed, 3512 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS coffeeberry_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of both reports equals that of the sign-off with the record of commit 087300d, apart from the simulator's run time: setup +6.8 ps and hold +6.3 ps in the base, +9.3 ps and +2.8 ps in the final revision, 260.0 and 263.6 mW, and a drop of 1.98% on VDD in both. The routed DEF of each revision equals the record build's byte for byte, and ``make picture``, run after the command on the same build, drew ``doc/layout.png`` again byte for byte. Our own checks passed on both revisions, with no ``own check failed`` line, and printed the same lines as in the record run. The clock band check, which the record run did not have, passed on all eight means::
+
+    PASS clock_band base clk slow mean 346.5 ps, built to 352 ps within 7.5 ps
+    PASS clock_band final clk slow mean 353.7 ps, built to 352 ps within 7.5 ps
+    PASS clock_band base clk fast mean 200.2 ps, built to 200 ps within 7.5 ps
+    PASS clock_band final clk fast mean 198.2 ps, built to 200 ps within 7.5 ps
+
+``make final-check-routed`` found the final revision's 1,193 pin shapes equal to the base's. The hold buffers are 161 and 3,903 from the tree stage and 10 from the ECO in the base (4,074), and 282, 3,697 and 7 in the final revision (3,986).
+
+The whole command took 166.0 minutes and ended with exit 0. The machine's memory in use, sampled every 30 seconds over the whole command, peaked at 27.7 GB. Nothing else ran beside it apart from two short timing sessions on the record build in its first 15 minutes.
+
+Release 1.2 is therefore commit 33ea0d6. Against release 1.0's base it meets the three clock figures that release 1.1 missed: register spread at SS with derates 71.7 ps (base) and 73.0 ps (final) against 79.6 ps, macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps before their registers, within 1.2 ps after to 16.2 ps before, and 4,074 hold buffers in the base against 4,467. Its hold at FF is smaller than release 1.1's, +6.3 ps in the base and +2.8 ps in the final revision (record: Spare cells and common clock trunk, section Hold at sign-off after the balance).
