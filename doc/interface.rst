@@ -354,3 +354,75 @@ The field ``aperture_origin`` takes bits 127:120 of the ``v0`` coefficient set o
      - bits 7:0 hold table entry ``k``, read back as written. Codes 0 to 254 weigh value / 256 and code 255 weighs 1. Bits 31:8 read as zero and ignore writes
 
 These rows replace the base rows at the same offsets. The addresses 0x100 to 0x17C are no longer reserved, and the conflict row for a reserved APERTURE address holds for the base revision only. A read returns the slave's copy, the last value written, whether or not a view set has used it yet. The table and the bit reach the core with the control image, as a CTRL write does. A view set samples ``enable`` in the ``clk`` cycle in which it starts, six cycles before the issue of its first column in backprojection. It takes the table and the bit once, as the core holds them ten cycles after its start (four after the first column), and uses them to its end. The plan gives these cycles in its pipeline table (Coffeeberry projector slice: plan, Final revision).
+
+Halt on frame error
+-------------------
+
+Release 1.3 adds a halt on frame error to both revisions, as a metal-only change of the released base revision and as an RTL change of the final revision. A frame that ERR_FRAME counts (an s_view frame whose ``tlast`` is misplaced, an s_tile frame with a length error or a reserved command) can then stop the slice from starting view sets until software has looked. With ``halt_on_error`` = 0 the slice behaves as release 1.2 did, bit for bit and cycle for cycle; only ID differs. The rest of this note holds for both revisions with the change.
+
+.. list-table:: Registers changed by the halt on frame error (both revisions with the change)
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ID
+     - RO
+     - 0x434211nn (base), 0x434212nn (final)
+     - bits 7:0 hold ``LANES``. Bits 11:8 give the revision (1 base, 2 final) and bits 15:12 the change level (0 in release 1.2, 1 with the halt on frame error), so 0x434201nn, 0x434202nn, 0x434211nn and 0x434212nn tell the four layouts apart
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - bits 2:0 as before (bit 2 ``aperture`` in the final revision, reserved and read as zero in the base). Bit 3 ``halt_on_error``: 1 halts the start of view sets after a frame error. Read back as written. The other bits read as zero
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bits 4:0 as before. Bit 5 ``halted``: the halt is set, and no view set starts until it is released
+
+The halt. ``halt_on_error`` reaches the core with the control image, as ``enable`` does, within 6 ``hclk`` cycles of its data phase. The core keeps a copy of it and a halt flag. At the end of a ``clk`` cycle in which ERR_FRAME counts a frame (from s_view, from s_tile or from both) while the core's copy is 1, the halt is set. It is judged by the error pulse, not by the count, so it is set when ERR_FRAME is saturated too. While the halt is set, no view set starts, as with ``enable`` = 0: the sequencer's start condition sees ``enable`` & !``halted``. The set in flight completes, its results leave as usual, the streams keep running, frames are taken into the shadow table and the bank halves as far as they have room, and tile commands go on. The halt holds until one of these releases it:
+
+- a clear (CTRL ``clear`` written as 1): the halt is released in the ``clk`` cycle in which the clear acts on the counters;
+- ``halt_on_error`` written as 0: the halt is released in the ``clk`` cycle after the core takes the new value;
+- ``rst_n``: the core's copy returns to 0 at the first ``clk`` edge of ``rst_n`` and the halt at the second;
+- ``hresetn``: the slave's bit returns to 0, and the core takes it, and releases the halt, with the first transfer after the release, as for ``enable``. A write of ``halt_on_error`` = 1 in the first ``hclk`` cycle after the release travels in that same transfer, and the halt then stays set.
+
+A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to one handshake period before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
+
+The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted at its last beat (at the early ``tlast``, or at the beat on which ``tlast`` was due when it is missing), three or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
+
+.. list-table:: Conflicts of the halt on frame error
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests that meet
+     - outcome
+   * - An error counted in the same ``clk`` cycle as a clear acts
+     - The clear keeps the events of its own cycle: ERR_FRAME restarts at that frame's count and the halt is set (or stays set). Software that reads ERR_FRAME = 0 after a clear also reads ``halted`` = 0 at the next handshake.
+   * - An error counted in the same ``clk`` cycle as the core takes a new ``halt_on_error``
+     - The error is judged by the value held before that cycle. Taking 1 then sets no halt for that error; the next error sets it. Taking 0 with the old value 1 sets the halt for one ``clk`` cycle, which the next cycle releases; a set that was due to start in that cycle starts one cycle later.
+   * - An error in the frame of a view set that has already started
+     - This cannot happen on s_view: a set starts only after its whole frame has been received, and its frame's error is counted before then. An s_tile error while a set runs sets the halt, and the running set completes.
+   * - An error in the frame of the next view set
+     - The next frame can enter the shadow table only once the previous set has started, so the previous set runs to its end and the damaged set waits, pending, until the halt is released.
+   * - Last view set to start after an error, backprojection
+     - The last set to start is the one that started in or before the ``clk`` cycle in which ERR_FRAME counted the frame; none starts in the cycles after. An erroneous backprojection frame has written its samples into its bank half as far as they came, and keeps that half until its set runs.
+   * - Last view set to start after an error, forward projection
+     - As for backprojection. A forward frame has only its header, and its half stays as it is (cleared first when its set starts, as before). A set that has started sends its result frame as usual.
+   * - An error while ``enable`` = 0
+     - The halt is set if the core's copy of ``halt_on_error`` is 1. Setting ``enable`` later starts nothing until the halt is released.
+   * - ``rst_n`` alone, in mid-traffic
+     - The core's copy and the halt return to 0, the frames in progress are lost, and the core takes the whole image once after release, ``halt_on_error`` with it. A frame counted between the release and that transfer sets no halt, since the copy is still 0, and no set starts before that transfer, since ``enable`` comes with the same image.
+   * - ``hresetn`` alone, in mid-traffic
+     - CTRL reads 0 at once and STATUS reads 0 until the first acknowledge after release. The core keeps its copy and the halt until the first transfer after release, which brings ``halt_on_error`` = 0 and ``enable`` = 0, so the halt is released then and no set starts. Errors counted before that transfer still set the halt, which that transfer then releases.
+   * - Both resets
+     - As ``rst_n`` alone, with the slave at its reset values: the copy and the halt are 0 and stay 0 until software sets ``halt_on_error`` again.
+   * - Access to CTRL in the first ``hclk`` cycle after a reset is released
+     - It is taken. A read returns 0 after ``hresetn`` and the kept bit after ``rst_n`` alone. A write reaches the core with the first transfer after the restart, because that transfer starts at a later ``hclk`` edge than the one that ends the write's data phase.
+   * - Read of STATUS in the first ``hclk`` cycle after a reset is released
+     - It returns 0 (after ``hresetn``) or the copy held before the reset with ``core_ready`` = 0 (after ``rst_n`` alone), until the first acknowledge after the restart brings the core's status, ``halted`` = 0 included.
