@@ -84,11 +84,12 @@ $(EQUIV_DIR)/synth_functional.v: $(EQUIV_NETLIST)
 	python3 scripts/drop_port.py $< $@ scan_out
 
 # The spare cells have tied inputs, open outputs and no partner in the synthesized netlist, so
-# they leave the compared copy too.
+# they leave the compared copy too. Spares that a metal-only change has used are off the list
+# and stay.
 $(EQUIV_DIR)/final.v: $(BUILD)/layout/13_finish.odb scripts/drop_spares.py
 	mkdir -p $(@D)
 	python3 scripts/drop_port.py $(BUILD)/final/$(DESIGN_TOP).v $@ scan_out
-	python3 scripts/drop_spares.py $@ $@
+	python3 scripts/drop_spares.py $@ $@ $(BUILD)/layout/spares.txt
 
 equiv-final: $(EQUIV_DIR)/synth_functional.v $(EQUIV_DIR)/final.v
 	$(call equiv_job,equiv/final.v,equiv_final,tools/equiv_layout.yaml)
