@@ -9,6 +9,8 @@ Rows C1 to C10 come from a review of the spare cells and the common clock struct
 
 Rows C11 to C19 come from a review of the clock balance after routing (Coffeeberry projector slice: plan, section Clock trees), made after the flow change of commit 087300d and before its sign-off with the record. The reviewer worked the balance at FF, a macro whose clock buffer is made smaller, the lower hold margin on port and scan paths, the SLVT limit, and a later metal-only change on the balanced tree.
 
+Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error; plan, section Halt on frame error), made after the first run of its metal-only stage and before its sign-off. The reviewer worked the new CTRL bit's write, crossing, read-back and reset from its spare group, the farthest new net, the halt set in the same cycle as the start of a set, the hold of a rewired net with only spare buffers, and a scan link cut in metal.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 8 34 30 22
@@ -228,3 +230,53 @@ Rows C11 to C19 come from a review of the clock balance after routing (Coffeeber
      - A metal-only change cannot rerun the balance or the ECO stage's repairs, which change base layers, and the spares hold no clock buffer of the tree's sizes.
      - The plan states that a metal-only change keeps the tree as it stands, uses spares alone, and needs new base layers for a change to a clock net.
      - plan, section Spare cells
+   * - H1
+     - info
+     - A write of 1 to CTRL bit 3, cycle by cycle: the slave register, the held image bit loaded at a transfer start with ``hresetn`` high, the core copy taken with ``enable``, and a read in the data phase of the write.
+     - None needed: the spare wiring follows the RTL, and the crossing keeps the image's bound.
+     - bench runs ``registers`` and ``conflicts`` on the patch and, in the sign-off's gate simulation, on the changed netlist; sign-off ``crossings`` and ``slack`` (the path delay group)
+   * - H2
+     - info
+     - The four new flops have no reset pin. The slave bit clears at the first ``hclk`` edge of ``hresetn`` through its AND term, the held bit is reloaded by the first transfer after release, the core copy clears at the first ``clk`` edge of ``rst_n`` and ``halted`` at the second, within the 8 and 16 cycles of the shortest resets.
+     - None needed.
+     - bench runs ``core_reset``, ``fabric_reset`` and ``reset_sweep``; ``make halt-reset-check`` (four-state)
+   * - H3
+     - medium
+     - The plan said that the stage checks each net that it reads against its source, but eight nets (the read decodes, the image load and the status bit's input) were used unchecked, and the check named only the driving cell, not its function.
+     - The stage checks every net that it reads against its driving cell and polarity, and each moved load against the net that it leaves. The plan states that the cells' function rests on the equivalence of the changed netlist with the synthesized patch.
+     - ``flow/metal_halt.tcl`` (stops on a mismatch); sign-off ``equiv`` and ``rtl`` of the changed base
+   * - H4
+     - high
+     - The Spare cells rule had a held spare flop take the gated net of its neighbours (the CTRL write gate), but the base's slave and crossing registers sit on ungated leaf nets with a hold mux, and a control bit took three flops and twelve gates from three groups, not three flops and four gates of one.
+     - The rule is rewritten: a flop takes its neighbour's leaf net, an AO22 hold mux and an inverter on its QN, a sink may join a leaf net but no buffer may be added, and the per-bit cost and the spares left near the slave are stated.
+     - plan, section Spare cells; the stage's report of the spares used
+   * - H5
+     - medium
+     - The plan gave whole-net lengths (30 to 51 um) as the wire added to the four clock leaf nets, and no clock report of the changed block. The new slave register sees hclk at 109.4 ps at FF against a mean of about 100 ps.
+     - The added wire is 0.6 to 16.6 um per net, the plan names the nets and their lengths before and after, and ``make halt-clock-report`` measures the changed block against the base and the band.
+     - ``make halt-clock-report``
+   * - H6
+     - low
+     - The plan gave +108 ps as the setup slack of the farthest net, which belongs to the clear pulse's path. The farthest net (186 um) keeps +241.8 ps of setup and +108.6 ps of hold.
+     - Each path is given its own figure.
+     - the stage's extracted timing; sign-off ``slack``
+   * - H7
+     - low
+     - The interface note said that an s_view frame is counted at its last beat, but the error register counts it one cycle later, as on s_tile. The damaged set still cannot start: ``halted`` is set two cycles before ``pending_done``.
+     - The note says that the frame is counted in the ``clk`` cycle after its last beat, two or more cycles before its set could start.
+     - bench run ``errors`` (the damaged set held), and the swept error against a clear in ``conflicts``
+   * - H8
+     - medium
+     - The hold of the write data into the slave register (+7.9 ps without a buffer in the stage) depends on the port launching at the registers' mean arrival while that register's clock arrives 9 ps later, and the sign-off's fast session read port hold up to 4.9 ps below the flow's in release 1.2.
+     - A spare BUFx2 in the write data raises the stage's figure to +20.1 ps. The sign-off at FF decides.
+     - the stage's extracted timing; sign-off ``slack`` (func and shift at FF)
+   * - H9
+     - medium
+     - The plan said that the hclk chain grows by two and two clk chains by one with their inversions turned. Chain 15 takes both hclk flops and keeps its inversion, chains 0 and 6 turn. The stage timed only the functional mode, and one new link starts at the first stage of the ``req`` synchroniser.
+     - The plan names each join, the chains' new lengths and inversions, and that shift mode is timed by the sign-off. The link after the synchroniser's first stage replaces the base's link from the same stage, so the stage still drives one scan input.
+     - ``make halt-scan-check`` (chains 0, 6 and 15 shifted through the changed netlist); sign-off ``slack`` (shift) and ``crossings``
+   * - H10
+     - medium
+     - Figures were given without their run (the 403 ps slew before the far buffer, the 87 rerouted nets, the four-state check, the equivalence), and two costs were unstated: the take net grew from 24.7 to 114.7 um and the tile frame error's from 3.0 to 84.9 um, with 233 ps of slew.
+     - The run record of the change gives each figure with its run, the plan states the two costs, and every check that was not run is listed.
+     - run record: Halt on frame error

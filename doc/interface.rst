@@ -394,7 +394,7 @@ The halt. ``halt_on_error`` reaches the core with the control image, as ``enable
 
 A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to one handshake period before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
 
-The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted at its last beat (at the early ``tlast``, or at the beat on which ``tlast`` was due when it is missing), three or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
+The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
 
 .. list-table:: Conflicts of the halt on frame error
    :header-rows: 1

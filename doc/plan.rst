@@ -315,8 +315,8 @@ A group is 32 cells, 3.95 um2 of area and 14.63 um of row width. The groups stan
 Global placement spreads the logic at a target density of 0.60, so outside the macros the cell density is nearly even, and an even grid follows it. On the placed base revision (``make spare-density``) the cell area per 24 um tile of the core, macros and channels left out, has a median of 53.5% and a maximum of 61.3% of the tile, and only tiles at the core's edge fall far below that (12.4% at least). Every dense unit has several groups nearest to its cells: 26 for the lanes, 34 for the merge accumulators, 25 for geometry, 50 for the stream units and 4 for the AHB-Lite slave and the register crossing.
 
 - Every input of a spare, the flops' clock, scan input and scan enable included, goes low through one of its group's tie cells, and every output is left open. A spare flop is on no clock and in no chain, so it draws no clock power and shifts nothing.
-- The kit has no flop with an enable. A spare flop that must hold its value takes its clock from the gated net of the registers that it joins (the CTRL write gate for a register bit, the transfer gates of the held image and the received copy), so that it needs no feedback mux. Otherwise it takes the nearest leaf net of its own clock that no gate stops. It can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
-- A bit with its register, held-image bit, received copy, read-back (AO22), decode (AND2) and reset term (AND2 or NOR2) takes three flops and four gates of one group, so one group serves it. The 12 groups in the tile buffers' channels have no flops, so the flops nearest to the channels' cells are those in the rows above the tile buffers, up to 70 um away.
+- The kit has no flop with an enable. Where the registers that a spare flop joins sit on a gated net, the flop takes that net and needs no feedback mux. In the base revision the control registers of the AHB-Lite slave and the register crossing sit on ungated leaf nets with a hold mux, so a spare flop there takes the leaf net of the register beside it, an AO22 as its hold mux and an inverter on its QN (the halt on frame error, below, did so). A sink may join a leaf net in metal, but no clock buffer may be added. A flop can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
+- A control bit with its register, held-image bit, received copy, three hold muxes (AO22) with their inverters, two reset terms (AND2) and a read-back of two AND2 and an OR2 takes three flops and twelve gates, which is more than one group holds (two AO22 and two AND2). The halt on frame error took these from groups 02_00, 02_01 and 03_00, and left group 02_00, next to the slave, with no AO22, AND2 or OR2, so a later change of the slave starts from groups 24 um or more away. The 12 groups in the tile buffers' channels have no flops, so the flops nearest to the channels' cells are those in the rows above the tile buffers, up to 70 um away.
 - The spares are placed fixed and are marked don't-touch after wiring, so detailed placement, repair, the tree builder, hold repair and the ECO stage neither move, size, buffer nor remove them.
 - A metal-only change reruns neither the clock balance nor the ECO stage's repairs, which change the base layers. It keeps the tree as it stands and uses spares alone. The spares hold no clock buffer of the tree's sizes, so a change to a clock net needs new base layers. The scan stitch and reorder take flops by their clock domain, and the domain script leaves the spare flops out by name.
 - Every spare is named ``spare_CC_LL_CELL_N`` (grid column, grid line, cell, index) and its ties ``spare_CC_LL_tieN``, so a change finds the nearest group by query (``get_cells spare_*``) or from the list that the flow writes beside the database (``spares.txt``, name, cell and place).
@@ -342,6 +342,106 @@ Global placement spreads the logic at a target density of 0.60, so outside the m
    * - core taken by standard cells and macros, without and with the spares
      - 54.9%, 55.5%
      - 58.0%, 58.6%
+
+Halt on frame error
+-------------------
+
+Release 1.3 adds a halt on frame error (interface note, section Halt on frame error). The base revision's base layers are fixed from release 1.2 on, so the base takes the change in metal and vias only, on spare cells of its routed block, and the final revision, whose masks are not made, takes it in its RTL. Both are built from the RTL in ``eco/halt.patch``, so the changed base is proved against the synthesized patch and the final revision's patch is rebased on it.
+
+Logic
+~~~~~
+
+The change adds four registers and the gates around them:
+
+.. list-table:: Registers of the change
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - register
+     - clock
+     - next state
+   * - ``u_ahb_regs.halt_on_error``
+     - hclk
+     - 0 under ``hresetn``, ``ahb_hwdata[3]`` in the data phase of a CTRL write, else held
+   * - ``u_ahb_regs.halt_held``
+     - hclk
+     - ``halt_on_error`` at a transfer start (``hresetn`` high), else held; no reset, as ``ctrl_held``
+   * - ``u_core_regs.halt_on_error``
+     - clk
+     - 0 under ``rst_n``, image bit 3 at the take, else held
+   * - ``u_core_regs.halted``
+     - clk
+     - ``halt_on_error & (view_frame_error | tile_frame_error | (halted & !clear_pulse))``; no reset
+   
+The sequencer's ``enable`` becomes ``enable & !halted``. STATUS bit 5 is ``halted`` in the live status word, so the existing image and copy carry it: ``u_core_regs.status_image[5]`` and ``u_ahb_regs.status_copy[0][5]`` are registers of the base netlist, kept by synthesis although release 1.2 loads them with 0, and only their input changes. The CTRL read-back of bit 3 and the ID bit 12 are terms added to the read data of ``ahb_hrdata[3]`` and ``ahb_hrdata[12]``. The image carries the bit as bit 3, so that bit 2 stays the final revision's ``aperture``.
+
+``halted`` has no reset term, which saves a reset net at the sequencer: ``rst_n`` clears the core's ``halt_on_error`` at its first ``clk`` edge and ``halted`` at the second, well inside the 16 cycles of the shortest ``rst_n``. The other three take the reset terms of the registers beside them. The four-state reset check shows every control output known after reset with the change.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+``flow/metal_halt.tcl`` builds the change on the routed, extracted base of release 1.2 (``build/flow/layout/13_finish.odb``), after ``scripts/check_digest.py`` has matched the base's routed DEF against the digest committed in ``eco/halt_start.sha256``. It names the base netlist's nets as that netlist names them, and checks each net that it reads against its driving cell and polarity before it uses it (``net7538`` must come from the port ``hresetn`` with no inversion, ``net7554`` from the core reset synchroniser with the polarity of ``rst_n``, ``net23713`` from ``u_core_regs.enable`` inverted, ``u_ahb_regs._0564_`` from its AND2, and so on), and each moved load against the net that it leaves. The function of those cells is not checked by the stage: the equivalence of the changed netlist with the synthesized patch proves it. The nets were found by query of the routed database: the fan-in of each read-data flop, the loads of ``u_core_regs.enable``, and the outputs of the two frame-error registers.
+
+Each new flop takes the nearest spare flop to the register that it serves, and each gate the nearest spare of its cell to the centre of what it joins, after a few rounds of averaging over the new cells. The stage run on the base of release 1.2 took 28 of the 2,832 spares from eight groups:
+
+.. list-table:: Spares used (stage run on the base of release 1.2)
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - group (centre)
+     - cells
+     - function
+   * - 02_00 (61.8, 14.5 um)
+     - 2 SDFHx1, 2 AO22x1, 2 AND2x2, 2 OR2x2, 2 INVx2, BUFx2, BUFx4f
+     - ``u_ahb_regs.halt_on_error`` and ``halt_held`` with their hold muxes and reset term, the write data's hold buffer, the read-back, the status bit's input and the far buffer of the clear pulse
+   * - 03_00 (85.8, 14.5 um)
+     - SDFHx1, INVx2, BUFx4f, AND2x2
+     - ``u_core_regs.halt_on_error``, its far buffer and the read enable
+   * - 02_01 (61.8, 38.5 um)
+     - AO22x1, AND2x2
+     - the core copy's hold mux and reset term
+   * - 01_00 (37.8, 14.5 um)
+     - OR2x2
+     - ID bit 12
+   * - 04_02 (109.7, 62.5 um)
+     - 2 AND2x2
+     - the two frame errors, and the status bit's take
+   * - 05_02, 05_03
+     - 2 NAND2x1
+     - the halt's set and hold terms
+   * - 07_04 (181.8, 110.3 um)
+     - SDFHx1, INVx2, BUFx4f, AND2x2, OR2x2
+     - ``u_core_regs.halted``, its next state, its far buffer and the start term beside the sequencer
+
+Four loads of the base move to new nets, each by a cut of its pin in metal: the sequencer's start term (``remap20615/B``, the inverted ``enable``), the input of ``u_core_regs.status_image[5]`` (``u_core_regs._0205_``), and the read data of ``ahb_hrdata[3]`` (``u_ahb_regs._0592_``) and ``ahb_hrdata[12]`` (``u_ahb_regs._0640_``). Each old net goes on into a new OR2 beside its load, so the old function stays in the new one. The change reads the base nets ``ahb_hwdata[3]`` (an unread port until now), the CTRL write (``u_ahb_regs._0550_``, ``_0259_``), the read enable and decodes (``_0564_``, ``_0480_``, ``_0581_``), the image load (``_0735_``, ``_0736_``), the take (``u_core_regs._0013_``, ``net9180``), the resets (``net7538``, ``net7554``), the frame errors (``_08438_``, ``_08439_``) and the clear pulse (``_08436_``). The used spares leave their ties, which are then wired to fewer inputs, and leave the spare list of the changed block (``build/halt/layout/spares.txt``), so that our checks count them as cells of the block and ``make clock-report`` times their clock pins.
+
+The change touches 84 nets: 28 new nets, 30 nets of the base that gain or lose a pin (four clock leaf nets and the scan links and scan enables among them) and 26 tie nets of the eight groups. The incremental global and detailed route rewires only those, but the detailed router also moved three neighbouring nets (``net3406``, ``u_datapath.g_merge[14].u_merge._0586_`` and the tie net ``spare_05_03_low1``), so the sign-off counts 87 rerouted nets. The change's sign-off goal allows 90. Keeping every other wire fixed would need the held nets converted to special wiring in a scratch session, which was not done.
+
+Crossing, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit crosses in the existing register handshake. ``halt_held`` is loaded only at a transfer start and held until the acknowledge, and the core takes it on the synchronised ``req`` toggle with the rest of the image, so it needs no synchroniser of its own. The sign-off configuration names its spare flop beside ``u_ahb_regs.ctrl_held`` under the qualified crossing. ``halted`` crosses back as bit 5 of the status image, which is already qualified.
+
+ASAP7 has no flop with an enable, and the base registers beside the new ones sit on ungated leaf nets with a hold mux (synthesis mapped them as ``$_SDFFE_``), so there is no gated net for a new register to join. Each new register therefore takes the leaf net of the register that it serves (``u_ahb_regs.enable``, ``u_ahb_regs.ctrl_held[0]``, ``u_core_regs.enable``) or, for ``halted``, the nearest ungated ``clk`` leaf net (``clknet_leaf_47_clk_tap_1_1_out``), and holds its value through an AO22 or AND-OR term. Each leaf net gains one sink and 0.6 to 16.6 um of wire (``clknet_clone_6_hclk_tap`` 45.2 to 50.5 um, ``clknet_clone_7_hclk_tap`` 41.4 to 43.0, ``clknet_leaf_47_clk_tap_1_1_out`` 29.7 to 30.3, ``clknet_leaf_57_clk_tap_0_0_out`` 16.7 to 33.3). No clock buffer is added. ``u_ahb_regs.halt_on_error`` sees hclk at 109.4 ps at FF, later than the hclk mean of about 100 ps, which its port path's hold must cover (below). ``make halt-clock-report`` measures the changed block and compares its means with the base's against the band.
+
+Each new flop joins the scan chain of its domain between a register on its own leaf net and that register's successor, by two cuts in metal, with its scan enable from that register's net. ``u_ahb_regs.halt_on_error`` (between ``clear_pending`` and ``status_copy[5][22]``) and ``halt_held`` (between ``busy`` and ``clear_toggle``) both join the hclk chain 15, which grows from 301 to 303 flops and keeps its inversion. ``u_core_regs.halt_on_error`` joins clk chain 0 after the first stage of the ``req`` synchroniser (1,826 to 1,827 flops) over a 25.7 um link, and ``halted`` clk chain 6 between two of geometry's coefficient registers (1,827 to 1,828); both chains' inversions turn. The shift check takes the lengths from the chain report that the stage writes, and the chain ends stay as they were. No scan coverage is lost. The stage times the functional mode, in which the new links keep +24.6 ps of hold or more; the shift mode is timed by the sign-off.
+
+Timing
+~~~~~~
+
+The stage times the block extracted, at SS for setup and FF for hold, as the flow's last stage does (setup +5.2 ps and hold +8.2 ps, both the base's own worst ends). The new paths keep far more:
+
+- The frame errors start at ``u_view_rx.frame_error`` (116.9, 52.7 um) and ``u_tile_rx.frame_error`` (58.5, 30.2 um); both registers lie south of the centre, not at the stream units' ports. With the clear pulse and the core's copy they meet ``halted`` at the start term beside the sequencer (179.7, 110.3 um). The worst setup slack into ``halted`` is +108.2 ps, on the clear pulse's path (its far buffer, 119 um, then two NAND2 and an AND2). The farthest new net, the core copy's far net from ``spare_03_00_bufx4f_0`` to ``spare_07_04_and2x2_1``, runs 186 um, its Manhattan distance, and its path keeps +241.8 ps of setup and +108.6 ps of hold, with 128 ps of slew at its far pin.
+- Two base nets grow: the take ``u_core_regs._0013_`` from 24.7 to 114.7 um, and the tile frame error ``_08439_`` from 3.0 to 84.9 um, with 233 ps of slew at its far pin. Neither moves a worst end of the base.
+- The start term adds an OR2 to the inverted ``enable`` on its 106 um net into the sequencer, and the worst end behind it (``u_sequencer.gen_count[2]``) keeps +40 ps.
+- ``halted`` reaches the status bit over 127 um through a BUFx4f.
+- Hold: the write data comes from the port ``ahb_hwdata[3]``, which launches at the registers' mean clock arrival (the port's reference pin), and reaches ``u_ahb_regs.halt_on_error``, whose clock arrives 109.4 ps at FF, through an AO22 and an AND2 close to the register. Without a buffer the stage read +7.9 ps there. A spare BUFx2 in that net raises it to +20.1 ps, which leaves room for the sign-off's fast session, which read port hold up to 4.9 ps below the flow's in release 1.2. The new scan links keep +24.6 ps or more in functional mode, since each joins a register on its own leaf net, and every other new path keeps +46.9 ps or more.
+- Slew on the new nets is at most 233 ps at SS against the kit's 320 ps. The clear pulse's register already drives 15 loads, so a BUFx4f beside it drives the far net. In a stage run without that buffer the far pin read 403 ps and the register's output 397 ps (run record: Halt on frame error).
+
+Antenna
+~~~~~~~
+
+No diode can be added in metal. ``check_antennas`` finds no violation on the changed block. The router's layer changes on the long nets keep each gate's ratio within the rule.
 
 RTL freeze
 ----------

@@ -74,6 +74,24 @@ expect_source _08439_ {u_tile_rx.frame_error$_DFF_P_/QN} 0
 expect_source _08436_ {u_core_regs.clear_pulse$_DFF_P_/QN} 0
 expect_source net9180 {u_core_regs._0288_/Y} 1
 expect_source u_core_regs._0013_ {u_core_regs._0288_/Y} 0
+expect_source u_ahb_regs._0480_ {u_ahb_regs._1221_/Y} 0
+expect_source u_ahb_regs._0564_ {u_ahb_regs._1305_/Y} 0
+expect_source u_ahb_regs._0581_ {u_ahb_regs._1322_/Y} 0
+expect_source u_ahb_regs._0592_ {u_ahb_regs._1332_/Y} 1
+expect_source u_ahb_regs._0640_ {u_ahb_regs._1380_/Y} 1
+expect_source u_ahb_regs._0735_ {u_ahb_regs._1476_/Y} 0
+expect_source u_ahb_regs._0736_ {u_ahb_regs._1476_/Y} 1
+expect_source u_core_regs._0205_ {u_core_regs._0480_/Y} 0
+
+# Each load that moves must sit on the net that it leaves.
+foreach {inst_name pin net} {
+  remap20615 B net23713
+  {u_core_regs.status_image\[5\]$_DFFE_PP_} D u_core_regs._0205_
+  {u_ahb_regs.ahb_hrdata\[3\]$_SDFFE_PP0P_} D u_ahb_regs._0592_
+  {u_ahb_regs.ahb_hrdata\[12\]$_SDFFE_PP0P_} D u_ahb_regs._0640_
+} {
+  if {[[[pin_of $inst_name $pin] getNet] getName] ne $net} { error "$inst_name/$pin is not on $net" }
+}
 
 # THE NEW LOGIC
 # name, cell, pins and their nets. A net in angle brackets is the output of a new cell.

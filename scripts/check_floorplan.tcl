@@ -331,7 +331,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [regexp {^(FILLER|TAPCELL)} [$master getName]]} continue
   set area [expr {[$master getWidth] * [$master getHeight]}]
   set name [$inst getName]
-  if {[string match spare_* $name]} {
+  # A spare that a metal-only change has used is off the list, and counts as a cell of the block.
+  if {[string match spare_* $name] && ($list_fault ne "" || [dict exists $listed $name])} {
     dict set spares $name $inst
     incr spare_area $area
     continue

@@ -66,8 +66,16 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 # Spare flops have their clock pins tied low until a change uses them, so they are no sinks.
+# A used spare is off the block's list and is a sink like any register.
+set listed {}
+set handle [open $::env(SPARE_LIST)]
+foreach line [split [string trim [read $handle]] "\n"] {
+  dict set listed [lindex $line 0] 1
+}
+close $handle
+if {![dict size $listed]} { error "SPARE_LIST $::env(SPARE_LIST) is empty" }
 set sinks [lmap pin [lsort -unique $sinks] {
-  expr {[string match spare_* [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin}
+  expr {[dict exists $listed [get_full_name [get_cells -of_objects $pin]]] ? [continue] : $pin}
 }]
 
 proc finite {value} {
