@@ -385,6 +385,8 @@ Release 1.3 adds a halt on frame error to both revisions, as a metal-only change
      - 0
      - bits 4:0 as before. Bit 5 ``halted``: the halt is set, and no view set starts until it is released
 
+These rows replace those of the base and of the final revision at the same offsets. In the final revision CTRL bits 0, 2 and 3 read back as written.
+
 The halt. ``halt_on_error`` reaches the core with the control image, as ``enable`` does, within 6 ``hclk`` cycles of its data phase. The core keeps a copy of it and a halt flag. At the end of a ``clk`` cycle in which ERR_FRAME counts a frame (from s_view, from s_tile or from both) while the core's copy is 1, the halt is set. It is judged by the error pulse, not by the count, so it is set when ERR_FRAME is saturated too. While the halt is set, no view set starts, as with ``enable`` = 0: the sequencer's start condition sees ``enable`` & !``halted``. The set in flight completes, its results leave as usual, the streams keep running, frames are taken into the shadow table and the bank halves as far as they have room, and tile commands go on. The halt holds until one of these releases it:
 
 - a clear (CTRL ``clear`` written as 1): the halt is released in the ``clk`` cycle in which the clear acts on the counters;
@@ -394,7 +396,7 @@ The halt. ``halt_on_error`` reaches the core with the control image, as ``enable
 
 A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to one handshake period before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
 
-The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
+The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. A set that the halt holds has not started, so in the final revision it takes the APERTURE table and the ``aperture`` bit when it starts after the release, as every set does. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
 
 .. list-table:: Conflicts of the halt on frame error
    :header-rows: 1

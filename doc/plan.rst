@@ -373,7 +373,7 @@ The change adds four registers and the gates around them:
      - clk
      - ``halt_on_error & (view_frame_error | tile_frame_error | (halted & !clear_pulse))``; no reset
    
-The sequencer's ``enable`` becomes ``enable & !halted``. STATUS bit 5 is ``halted`` in the live status word, so the existing image and copy carry it: ``u_core_regs.status_image[5]`` and ``u_ahb_regs.status_copy[0][5]`` are registers of the base netlist, kept by synthesis although release 1.2 loads them with 0, and only their input changes. The CTRL read-back of bit 3 and the ID bit 12 are terms added to the read data of ``ahb_hrdata[3]`` and ``ahb_hrdata[12]``. The image carries the bit as bit 3, so that bit 2 stays the final revision's ``aperture``.
+The sequencer's ``enable`` becomes ``enable & !halted``. STATUS bit 5 is ``halted`` in the live status word, so the existing image and copy carry it: ``u_core_regs.status_image[5]`` and ``u_ahb_regs.status_copy[0][5]`` are registers of the base netlist, kept by synthesis although release 1.2 loads them with 0, and only their input changes. The CTRL read-back of bit 3 and the ID bit 12 are terms added to the read data of ``ahb_hrdata[3]`` and ``ahb_hrdata[12]``. In the base the image carries the bit as bit 3, so that bit 2 stays free for the final revision's ``aperture``. The final revision's image holds its table in bits 258:3, so there the bit travels as bit 259.
 
 ``halted`` has no reset term, which saves a reset net at the sequencer: ``rst_n`` clears the core's ``halt_on_error`` at its first ``clk`` edge and ``halted`` at the second, well inside the 16 cycles of the shortest ``rst_n``. The other three take the reset terms of the registers beside them. The four-state reset check shows every control output known after reset with the change.
 
