@@ -53,7 +53,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: halt-sources halt-start-digest halt-start-bad ci-bench ci-rest equiv-signoff synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
+.PHONY: halt-sources halt-start-digest halt-start-bad ci-bench ci-rest equiv-signoff lef-pins lef-pins-bad synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -373,7 +373,8 @@ equiv-signoff: $(NETLIST) $(LAYOUT_DIR)/13_finish.odb
 	signoff run $(SIGNOFF_CONFIG) --only equiv --out $(BUILD)/signoff_equiv
 
 # FINAL REVISION
-# The final revision is the base with the patch in eco/ applied to a copy of its sources under
+# The final revision is the base with the patches in eco/ (the halt on frame error, then the
+# final revision's own) applied to a copy of its sources under
 # build/final, built in a folder of its own by the same stages, with the base's frozen outline,
 # macro placement, pin placement, corridors and grid. make final-TARGET runs TARGET on it. The
 # copy's sources name their own paths, so that the sign-off reads them from the project's root.
@@ -384,10 +385,11 @@ FINAL_SETTINGS := BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl DESIGN_JSON=$(FI
   SIGNOFF_CONFIG=signoff/coffeeberry_final.toml PENDING_KEY=flow_final CASES_DIR=$(FINAL_SRC)/tests/cases \
   FROZEN_OUTLINE=flow/outline.tcl
 
-$(FINAL_SRC)/design.json: eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
+$(FINAL_SRC)/design.json: eco/halt.patch eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
 	cp -r $(BASE_SOURCES) $(FINAL_SRC)/
+	patch -s -p1 -d $(FINAL_SRC) < eco/halt.patch
 	patch -s -p1 -d $(FINAL_SRC) < eco/final.patch
 	sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(FINAL_SRC)/\1/#g' $(FINAL_SRC)/design.json
 	sed -i -e 's#"tests/cases/"#"$(FINAL_SRC)/tests/cases/"#' $(FINAL_SRC)/tb/coffeeberry_tb.sv
@@ -423,7 +425,7 @@ HALT_SETTINGS = BUILD=$(HALT_BUILD) RTL_DIR=$(HALT_SRC)/rtl DESIGN_JSON=$(HALT_S
 # The changed netlist is compared with the synthesized patch by the sign-off's equivalence
 # check: our own jobs pair no registers there, since the new synthesis merges the RTL's clock
 # gates otherwise than the base's did.
-METAL_CHECKS := check-routed clock-report scan-check reset-check equiv
+METAL_CHECKS := check-routed clock-report scan-check reset-check equiv lef-pins lef-pins-bad
 METAL_BENCH_CHECKS := equiv vectors-check reset-check bench-signoff
 METAL_CI_CHECKS := finish flow-slack equiv-signoff check-routed scan-check
 
@@ -451,6 +453,16 @@ ci-bench:
 # must start from. Written once by this target and committed.
 halt-start-digest: build/flow/layout/13_finish.odb
 	python3 scripts/check_digest.py --write eco/halt_start.sha256 build/flow/final/$(DESIGN_TOP).def
+
+# The changed block's abstract keeps the base's pins. The check must fail on a copy of it with
+# one pin moved by a track.
+lef-pins: $(FINAL_DIR)/$(DESIGN_TOP)_slow.lib
+	python3 scripts/lef_pins.py build/flow/final/$(DESIGN_TOP).lef $(FINAL_DIR)/$(DESIGN_TOP).lef
+
+lef-pins-bad: $(FINAL_DIR)/$(DESIGN_TOP)_slow.lib
+	python3 scripts/lef_pins.py --damage $(FINAL_DIR)/$(DESIGN_TOP).lef $(BUILD)/damaged.lef
+	! python3 scripts/lef_pins.py build/flow/final/$(DESIGN_TOP).lef $(BUILD)/damaged.lef > $(BUILD)/lef_pins_bad.log
+	grep "^FAIL lef_pins" $(BUILD)/lef_pins_bad.log
 
 # The start check must refuse another DEF: the placed block's.
 halt-start-bad: build/flow/layout/8_place.odb

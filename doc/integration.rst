@@ -386,6 +386,18 @@ The final revision has the same ports, pins, outline, macro placement, corridors
 
 Its chains hold 1,892 or 1,893 flops on ``clk`` and 822 on ``hclk``, so test patterns are made from the final revision's own netlist.
 
+Halt on frame error
+-------------------
+
+Release 1.3 adds the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error). For the chip:
+
+- Registers: CTRL bit 3 (``halt_on_error``, RW, reset 0) and STATUS bit 5 (``halted``). ID reads 0x434211nn in the changed base and 0x434212nn in the final revision, against 0x434201nn and 0x434202nn in release 1.2. With ``halt_on_error`` = 0 the slice behaves as release 1.2.
+- The base revision takes the change in metal only: its cells, their places and the fill are release 1.2's, and 28 spare cells are wired in (plan, section Halt on frame error). The sign-off's frozen check compares the changed block with release 1.2's routed base: no cell added, removed, moved or resized.
+- Pins, pin order and outline are unchanged in both revisions. The changed base's LEF abstract is written from the changed block as before, and its pins are checked against release 1.2's by the frozen check and by our routed check.
+- Clock insertion of the changed base moves by at most 0.2 ps in the means (``make halt-clock-report``: clk 346.7 ps at SS and 200.4 ps at FF, hclk 182.8 and 98.2 ps), and the macro lead stays 0.5 to 11.0 ps at SS.
+- Timing views, SDC and SPEF of the changed base are written by ``make halt-views``; the SDC is the base's. The hclk chain holds 303 flops and clk chains 0 and 6 one more each (1,827 and 1,828), so test patterns are made from the changed netlist.
+- The final revision takes the change in its RTL and is laid out again by its own flow in the base's outline and pins.
+
 Estimates
 ---------
 
