@@ -416,7 +416,7 @@ HALT_SRC := $(HALT_BUILD)/src
 HALT_SETTINGS = BUILD=$(HALT_BUILD) RTL_DIR=$(HALT_SRC)/rtl DESIGN_JSON=$(HALT_SRC)/design.json \
   SIGNOFF_CONFIG=signoff/coffeeberry_halt.toml PENDING_KEY=flow_halt CASES_DIR=$(HALT_SRC)/tests/cases \
   METAL_START=build/flow/layout METAL_SCRIPT=metal_halt METAL_DIGEST=eco/halt_start.sha256 \
-  METAL_START_DEF=build/flow/final/$(DESIGN_TOP).def BASE_PIN_LIST=build/flow/layout/pins.txt \
+  METAL_START_DEF=build/flow/final/$(DESIGN_TOP).def BASE_PIN_LIST=build/flow/layout/pins.txt FROZEN_OUTLINE=flow/outline.tcl \
   OWN_CHECKS="$(METAL_CHECKS)" CI_CHECKS="$(METAL_CI_CHECKS)"
 # The changed block has no placement stages of its own, so the placed checks do not apply. Its
 # routed check compares its pins with the base's, and its clock report its insertion. CI runs the

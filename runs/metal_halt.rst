@@ -1,0 +1,88 @@
+Halt on frame error
+===================
+
+Release 1.3 adds the halt on frame error (plan, section Halt on frame error) to the base revision in metal only. ``flow/metal_halt.tcl`` rewires 28 spare cells on the routed, extracted base of release 1.2 and routes only the changed nets again. All stage runs below ran on the base that ``make`` builds from the committed flow, whose routed DEF is byte for byte release 1.2's (``eco/halt_start.sha256``, PASS start_digest). The sign-off run is the whole ``signoff run signoff/coffeeberry_halt.toml -j 4`` on the last stage run, without the record.
+
+The stage
+---------
+
+The stage finds its nets by the names of the base netlist, checks each against its driving cell and polarity, takes the nearest spares, cuts four loads of the base onto new nets, joins the four new flops to the scan chains, and routes with an incremental global and detailed route. It writes the changed database, DEF and netlist, the remaining spare list, the chain report and ``metal_change.txt`` (spares, moves, scan joins and each changed net with its routed length).
+
+.. code-block:: text
+
+   [WARNING GRT-1278] This incremental session removed the detailed wires of 26 net(s) whose global routes it kept (first: spare_01_00_low2).
+   [INFO DRT-9862] 44 nets go on from parts of the wires that an incremental global route took off.
+   [INFO LPN-0001] detailed_route: wall 2.83 s, cpu 15.54 s, peak 2245 MB
+   router violations after the route: 0
+   [INFO ANT-0002] Found 0 net violations.
+   after the change, extracted
+   worst slack max 5.20
+   worst slack min 8.20
+
+The block's worst ends are the base's own (+5.2 ps setup at SS, +8.2 ps hold at FF after the ECO stage of release 1.2). The new paths, from a timing session on the changed database with its SPEF:
+
+.. list-table:: New and changed ends (layout timer, extracted)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - end
+     - setup at SS
+     - hold at FF
+     - note
+   * - ``u_core_regs.halted`` (``spare_07_04_sdfhx1_0/D``)
+     - +108.2 ps
+     - +104.2 ps
+     - clear pulse's path
+   * - ``u_core_regs.halt_on_error`` (``spare_03_00_sdfhx1_0/D``)
+     - +136.5 ps
+     - +103.5 ps
+     -
+   * - ``u_ahb_regs.halt_on_error`` (``spare_02_00_sdfhx1_2/D``)
+     - +769.1 ps
+     - +20.2 ps
+     - port ``ahb_hwdata[3]``, with the BUFx2
+   * - ``u_ahb_regs.halt_held`` (``spare_02_00_sdfhx1_3/D``)
+     - +692.1 ps
+     - +46.9 ps
+     -
+   * - ``u_core_regs.status_image[5]``
+     - +116.0 ps
+     - +68.3 ps
+     - moved load
+   * - ``u_ahb_regs.ahb_hrdata[3]``, ``[12]``
+     - +447.7, +427.3 ps
+     - +68.2, +63.2 ps
+     - moved loads
+   * - ``u_sequencer.gen_count[2]`` (behind the start term)
+     - +39.8 ps
+     -
+     - the worst end behind the OR2
+   * - new scan links (SI of the four flops, functional mode)
+     -
+     - +24.6 to +34.5 ps
+     -
+
+Faults met on the way
+---------------------
+
+- The first stage runs stopped in the script: a list of triples read as a dictionary, a placement that waited for every neighbour of a cell and so never began, and a net check that compared names with escaped brackets as patterns. Each stopped the stage before it wrote anything.
+- The first routed change met timing with +10.8 ps of setup into ``halted``. The clear pulse's register drives 15 loads, and its far leg to the halt's terms read 403 ps of slew at the far pin (397 ps at the register), against the kit's 320 ps. A spare BUFx4f beside the register now drives the far leg, and the path keeps +108.2 ps.
+- The same run read +7.9 ps of hold from ``ahb_hwdata[3]`` into ``u_ahb_regs.halt_on_error``. A spare BUFx2 in the write data raised it to +20.2 ps.
+- A later check named the driving inverter of two read-data nets where the net's source is the AND3 behind it, and stopped the stage. The expectation was corrected.
+- Our own equivalence jobs between the changed netlist and the synthesis of the patch answer 2: the paired one pairs no ``voxel_delay`` registers, whose clock gate the new synthesis merged otherwise, and the free one finds no relation without a named reset, while with one it refuses the two clocks. The sign-off's equivalence check proves the pair (below), and CI runs it (``make halt-equiv-signoff``).
+
+Clock report
+------------
+
+``make halt-clock-report`` on the changed block, against the base of the same build:
+
+.. code-block:: text
+
+   clk slow insertion_mean_ps         346.5                          346.7                          +0.2
+   hclk slow insertion_mean_ps        182.7                          182.8                          +0.1
+   clk slow macro_lead_ps             0.5 to 11.0                    0.5 to 11.0                    +0.0
+   clk fast insertion_mean_ps         200.2                          200.4                          +0.2
+   hclk fast insertion_mean_ps        98.1                           98.2                           +0.1
+   clk fast macro_lead_ps             -1.2 to 12.5                   -1.3 to 12.5                   -0.1
+
+The clk register spread at SS with derates is 71.9 ps (71.7 in the base). Every mean stays in the band that both revisions are built to (PASS clock_band on all eight).
