@@ -53,7 +53,7 @@ export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: halt-sources halt-start-digest halt-start-bad ci-bench ci-rest equiv-signoff lef-pins lef-pins-bad synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
+.PHONY: halt-sources halt-start-digest halt-start-bad ci-bench ci-rest halt-ci-change equiv-signoff lef-pins lef-pins-bad synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -360,13 +360,18 @@ CI_FIRST := vectors-check reset-check reset-check-bad bench-signoff equiv finish
 ci-revision:
 	if [ "$(BUILD)" = build/flow ]; then \
 	  $(MAKE) -j 1 $(CI_FIRST) && $(MAKE) halt-start-bad && \
-	  $(MAKE) -j 2 --output-sync=recurse ci-rest halt-ci-revision; \
+	  $(MAKE) -j 2 --output-sync=recurse ci-rest halt-ci-change; \
 	else \
 	  $(MAKE) -j 1 $(CI_CHECKS); \
 	fi
 
 ci-rest:
 	$(MAKE) -j 1 $(filter-out $(CI_FIRST),$(CI_CHECKS))
+
+# The base is routed and checked by then, and its remaining checks read its stage stamps at the
+# same time, so the change's run takes no prerequisite of the base.
+halt-ci-change: $(HALT_SRC)/design.json
+	$(MAKE) ci-revision $(HALT_SETTINGS)
 
 # The sign-off's equivalence check alone, with a folder of its own.
 equiv-signoff: $(NETLIST) $(LAYOUT_DIR)/13_finish.odb

@@ -62,7 +62,9 @@ The three releases, each from its own release run:
     make equiv equiv-final  # synthesized netlist against the RTL, final netlist against the synthesized one
     make scan-check       # shift through every chain of the final netlist
     make reset-check      # four-state simulation: no control output unknown after reset
-    make final-TARGET     # any target on the final revision, built from eco/final.patch in build/final
+    make final-TARGET     # any target on the final revision, built from eco/halt.patch and eco/final.patch in build/final
+    make halt-finish      # the halt on frame error in metal only: eco/halt.patch in build/halt/src, flow/metal_halt.tcl on the routed base
+    make halt-TARGET      # any target on the changed base (gds, views, check-routed, clock-report, scan-check, equiv, equiv-signoff)
     make signoff          # both revisions from a clean checkout, own checks, then each whole sign-off run
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars on both whole runs
     make ci               # what CI runs (the test command): both revisions side by side
@@ -80,7 +82,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 | `rtl/` | SystemVerilog of the base revision, one module per file |
 | `tb/` | top-level testbench, four-state reset and scan-shift benches, simulation models of the two macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `eco/` | the final revision: a patch of the RTL, model, testbench and vectors on the base |
+| `eco/` | the halt on frame error (`halt.patch`) and the final revision (`final.patch`, applied after it): patches of the RTL, model, testbench and vectors on the base; the digest of the routed base that the metal-only change starts from |
 | `flow/` | constraints by mode, the layout stages and the frozen outline, macro and pin placement |
 | `tools/` | everything specific to the four team tools |
 | `scripts/` | own checks (floorplan, corridor, pin and scan targets, clock report, cell count, pictures) |
