@@ -86,3 +86,56 @@ Clock report
    clk fast macro_lead_ps             -1.2 to 12.5                   -1.3 to 12.5                   -0.1
 
 The clk register spread at SS with derates is 71.9 ps (71.7 in the base). Every mean stays in the band that both revisions are built to (PASS clock_band on all eight).
+
+Sign-off of the changed base
+----------------------------
+
+``signoff run signoff/coffeeberry_halt.toml -j 4`` on the stage's outputs of this session took 80 minutes. Every check passed but the record, which has no row for the changed base yet:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 558 s
+   PASS  equiv        6 of 6 items passed, 540 s
+   PASS  gatesim      24 of 24 items passed, 2687 s
+   PASS  slack        42 of 42 items passed, 1555 s
+   PASS  drc          3 of 3 items passed, 4248 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for coffeeberry_halt: run once with --record, and commit it
+   SIGNOFF FAIL coffeeberry_halt (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table:: Sign-off figures, release 1.2's base and the changed base
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2 base (33ea0d6)
+     - changed base (this run)
+   * - setup at SS
+     - +6.8 ps
+     - +9.0 ps (``s_view_tdata[58]``)
+   * - hold at FF
+     - +6.3 ps
+     - +6.3 ps
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (frozen base layers, pins, pin order, outline)
+   * - nets rerouted
+     -
+     - 87 (goal at most 90)
+   * - static drop VDD, VSS
+     - 1.98%, 1.89%
+     - 1.98%, 1.89%
+   * - power at the workload
+     - 260.0 mW
+     - 260.0 mW
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - lines, mutants (control)
+     - 99.5%, 28 of 30 (19 of 20)
+     - 99.5%, 29 of 30 (19 of 20)
+   * - equivalence, gate simulation
+     - pass
+     - pass: 27,704 registers against the synthesized patch; the bench on the changed netlist
+
+The two surviving mutants lie in base logic (``u_datapath.late`` and ``u_merge_tracker.stage_route``) and are the ones argued in the run record of the mutants. The run was made on an earlier stage run of this work. The stage of commit 5435456, which adds the checks of eight more base nets and of the moved loads, rebuilt the same DEF and netlist byte for byte (SHA-256 977449cb… and 23d5bc9e…). The record row and a run with it are still to come, in a clean-checkout ``make signoff`` of the three configurations.

@@ -49,6 +49,22 @@ The three releases, each from its own release run:
 | hold buffers, base / final | 4,467 / 7,622 | 5,195 / 4,928 | 4,074 / 3,986 |
 | spare cells | none | 2,832 | 2,832 |
 
+## Release 1.3 in progress: halt on frame error
+
+Release 1.3 adds a halt on frame error: with CTRL bit 3 (`halt_on_error`) set, a frame that ERR_FRAME counts stops the slice from starting view sets until software clears it, and STATUS bit 5 (`halted`) shows the halt. ID reads 0x434211nn in the changed base and 0x434212nn in the final revision (interface note, section Halt on frame error). The base revision's base layers are fixed since release 1.2, so the base takes the change in metal only: `make halt-finish` checks that the routed base is release 1.2's (its DEF against `eco/halt_start.sha256`) and rewires 28 spare cells on it, and the final revision takes the change in its RTL and is laid out again by its own flow (plan, section Halt on frame error; run record: Halt on frame error). Release 1.2 is still built by its own commit.
+
+| figure | release 1.2 base (33ea0d6) | changed base |
+|---|---|---|
+| whole sign-off | SIGNOFF PASS, 29 checks | 29 checks passed; record not yet run (no row for the changed base), so not signed off |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen base layers, pins, pin order, outline) |
+| nets rerouted | | 87: the change's 84 and 3 neighbours that the router moved |
+| setup at SS, hold at FF | +6.8 ps, +6.3 ps | +9.0 ps, +6.3 ps |
+| static drop VDD, power | 1.98%, 260.0 mW | 1.98%, 260.0 mW |
+| clock means at SS (clk, hclk), macro lead | 346.5 ps, 182.7 ps; 0.5 to 11.0 ps | 346.7 ps, 182.8 ps; 0.5 to 11.0 ps |
+| scan chains | 15 clk of 1,826 to 1,827, hclk 301 | clk chains 0 and 6 one flop longer, hclk 303 |
+
+The changed base's figures come from `signoff run signoff/coffeeberry_halt.toml -j 4` on a stage run of this work; the stage of commit 5435456 rebuilds that DEF and netlist byte for byte. The final revision with the change is rebased and laid out in the base outline and pins; its figures are in the run record.
+
 ## Building
 
     make synth            # synthesis at the slow corner
