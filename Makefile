@@ -368,10 +368,6 @@ ci-revision:
 ci-rest:
 	$(MAKE) -j 1 $(filter-out $(CI_FIRST),$(CI_CHECKS))
 
-# The base is routed and checked by then, and its remaining checks read its stage stamps at the
-# same time, so the change's run takes no prerequisite of the base.
-halt-ci-change: $(HALT_SRC)/design.json
-	$(MAKE) ci-revision $(HALT_SETTINGS)
 
 # The sign-off's equivalence check alone, with a folder of its own.
 equiv-signoff: $(NETLIST) $(LAYOUT_DIR)/13_finish.odb
@@ -446,6 +442,11 @@ halt-sources: $(HALT_SRC)/design.json
 
 halt-%: $(HALT_SRC)/design.json build/flow/layout/13_finish.odb build/flow/layout/pins.txt
 	$(MAKE) $* $(HALT_SETTINGS)
+
+# In CI the base is routed and checked by then, and its remaining checks read its stage stamps
+# at the same time, so the change's run takes no prerequisite of the base.
+halt-ci-change: $(HALT_SRC)/design.json
+	$(MAKE) ci-revision $(HALT_SETTINGS)
 
 # Targets of the patched sources alone, which need no layout of the base.
 halt-rtl-%: $(HALT_SRC)/design.json
