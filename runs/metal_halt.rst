@@ -139,3 +139,47 @@ Sign-off of the changed base
      - pass: 27,704 registers against the synthesized patch; the bench on the changed netlist
 
 The two surviving mutants lie in base logic (``u_datapath.late`` and ``u_merge_tracker.stage_route``) and are the ones argued in the run record of the mutants. The run was made on an earlier stage run of this work. The stage of commit 5435456, which adds the checks of eight more base nets and of the moved loads, rebuilt the same DEF and netlist byte for byte (SHA-256 977449cb… and 23d5bc9e…). The record row and a run with it are still to come, in a clean-checkout ``make signoff`` of the three configurations.
+
+Final revision with the change
+------------------------------
+
+The final revision's patch now applies after the halt's (``eco/halt.patch``, then ``eco/final.patch``). Its RTL carries ``halt_on_error`` as image bit 259, after the table, and its bench runs every halt phase of the base's bench plus three with the weighting on and off (a set held with ``aperture`` = 1 and a table written while it waits, the same with ``aperture`` = 0, and a release that changes ``aperture`` in the same write). Built by its own flow from a clean tree of commit 242c709 (``make final-layout-revision THREADS=8``) and in the CI dry run of that commit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2 final (33ea0d6)
+     - final with the change
+   * - synthesized cells, registers
+     - 124,502, 29,212
+     - 119,961, 29,216
+   * - layout timer after the ECO and fill, setup at SS, hold at FF
+     - +4.9 ps, +7.2 ps
+     - +5.8 ps, +6.3 ps
+   * - router violations
+     - 0
+     - 0
+   * - pins against the base's
+     - 1,193 equal
+     - 1,193 equal
+   * - scan chains
+     - clk 1,892 to 1,893, hclk 822
+     - clk 1,892 to 1,893, hclk 824
+   * - SLVT share
+     - 8.6% of 145,358 cells
+     - 7.5% of 134,195 cells
+   * - clk insertion mean at SS, FF (band 352 and 200 ps, each within 7.5 ps)
+     - 353.7 ps, 198.2 ps
+     - 365.2 ps, 208.8 ps: outside the band by 5.7 and 1.3 ps
+   * - hclk insertion mean at SS, FF (band 181 and 99 ps)
+     - 179.9 ps, 100.0 ps
+     - 181.4 ps, 103.1 ps
+   * - macro lead at SS
+     - 2.3 to 10.9 ps
+     - 2.2 to 11.9 ps
+
+Our floorplan, routed, scan, reset and both equivalence checks pass on it, and the CI dry run's bench, mutants and coverage of its patch pass. Its whole sign-off was not run in this work.
+
+The clk means miss the band. At the tree step the trunk's mean was 379.6 ps against the 392 ps target, and no delay buffer landed within 4 ps over the target, so the trim took a BUFx16f anyway and ended at 405.0 ps, 13 ps over. The base (365.3 ps before trimming) and release 1.2's final found a buffer that fitted. A trial that takes the buffer nearest the target only when it comes nearer than none ends the tree step at 400.9 ps (BUFx2); it is not committed, and its routed means are given below once measured. The smallest delay buffer moves the mean by about 21 ps, more than the band's 15 ps. The base must keep its build, so any such change has to leave the base's stages as they are, which the start digest of the metal-only change checks in CI.

@@ -85,7 +85,7 @@ The changed base's figures come from `signoff run signoff/coffeeberry_halt.toml 
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars on both whole runs
     make ci               # what CI runs (the test command): both revisions side by side
 
-Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run 60 to 75 minutes, and `make ci` 25 to 35 minutes.
+Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, the metal-only stage about 4, its own checks about 15 and its whole sign-off run 60 to 80 minutes, and `make ci` 25 to 35 minutes.
 
 ## Tools
 
@@ -110,6 +110,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 Closed:
 
+- Halt on frame error (release 1.3, not yet released): specified in the interface note with its conflicts and resets, reviewed (design review rows H1 to H10), patch `eco/halt.patch` with RTL, model, vectors and bench, and a metal-only stage (`make halt-finish`) that starts only from release 1.2's routed base, rewires 28 spares, adds, removes, moves and resizes no cell, and keeps pins, pin order and outline (sign-off frozen check). Our routed, scan, reset, clock-band, LEF-pin and equivalence checks pass on the changed base, and the final revision's patch is rebased on it.
 - Specification (doc/plan.rst, doc/interface.rst) and design review (doc/design_review.rst): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, C1 to C10 for the spare cells and the common clock structure, and C11 to C19 for the clock balance after routing, each with its test or run.
 - RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
 - Release 1.2 at commit 33ea0d6: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations, the record check included, and our own checks passed on both (run record of the releases, section Release 1.2: the release run). The record came from the clean-checkout sign-off of commit 087300d, which has the same flow. Releases 1.0 (commit 2b98704) and 1.1 (commit b9a03ef) passed their own release runs in the same way.
@@ -121,10 +122,14 @@ Closed:
 - Equivalence: the synthesized netlist equals the RTL, and the final netlist equals the synthesized one by a paired and a free-register job, with the spares left out of the compared copy. The failing cases must find a difference: an inverted register gives exit 1, an inverted output gives exit 1 on the free job (the paired job answers 2).
 - Placement by unit: `make unit-picture` draws the placed cells by unit (`doc/units.png`). Region guides for the merge accumulators and for geometry were tried and made timing worse, so the flow uses none (record: Placement by unit and placement guides).
 - Hand-off views of each revision by `make views` and `make final-views`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
-- CI (`.ci/run`, 25 to 35 minutes; a dry run of commit 39acc99 from a fresh clone with an empty HOME passed in 34.7 minutes): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
+- CI (`.ci/run`, 25 to 35 minutes; a dry run of commit 242c709 from a fresh clone with an empty HOME passed in 27.5 minutes): the halt patch's synthesis equivalence, vectors, reset check, bench, mutants and coverage beside both revisions; once the base is routed, the start digest's failing case, the metal-only stage with its slack and DRC gate (the start digest proved), the sign-off's equivalence of the changed netlist, its routed and scan checks; and both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
 
 Open:
 
+- Release 1.3 is not declared. The changed base passed 29 checks of its whole sign-off, all but the record, which has no row for it yet. The record run (a clean-checkout `make signoff`, which now builds the base, the changed base and the final revision and signs off each) and the release run after it were not made (run record: Halt on frame error).
+- The final revision with the change misses the clock band: its clk means are 365.2 ps at SS and 208.8 ps at FF, 5.7 and 1.3 ps outside the band of 352 and 200 ps ± 7.5. The tree step's trim overshoots its target by 13 ps when no delay buffer fits, and the smallest buffer moves the mean by about 21 ps. Its whole sign-off was not run.
+- The metal-only change reroutes 87 nets: the 84 that it changes and 3 neighbours that the detailed router moved. Keeping every other wire fixed was not tried.
+- Our own equivalence jobs cannot pair the changed base's netlist with the synthesis of the patch, whose clock gates synthesis merges otherwise. The sign-off's equivalence check proves that pair, and CI runs it; our own jobs prove the patch's synthesis equal to its RTL.
 - Hold at FF is thin in the final revision: +2.8 ps at sign-off on the view stream's input `s_view_tlast`, where the layout timer reads +7.7 ps. The sign-off's fast session counts the input delays from a register pin whose clock arrives 4.4 ps before the pin that the layout's two-corner session takes, and the ECO's 8 ps hold margin covers only the difference of the extractions. Register-to-register ends keep at least 6.6 ps. Timing the ECO's hold repair against the fast corner's own reference pin is not done, since it changes the flow and needs a sign-off with the record and a release run of its own (record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast timing view, written without the driving cell, carries a hold requirement of up to 3.3 ps on the view inputs (integration notes, section Port budgets).
 - Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
