@@ -179,6 +179,8 @@ Sixteen taps in two steps of four were tried first. They gave 104 ps between the
 
 After the builder, three steps bring the insertion to a stated value (``flow/clock_insertion.tcl``). First, a clock gate whose registers arrive more than 12 ps before the mean of its tap's registers gets delay buffers at its clock input, since the builder may leave one gated branch a stage shallower than the next, which costs hold buffers between them. Second, a tap whose registers arrive more than 12 ps before the latest tap's gets delay buffers at its input. Last, each root takes delay buffers at its input, and its own size is chosen from BUFx8 to BUFx24, until the mean late arrival of the clock's registers at SS, with the placement's wire estimate, is nearest to the target below. The root's delays are common to every sink of their clock and add no skew. The targets lie a few picoseconds above the later revision's own insertion, so each revision takes only the delay that it lacks.
 
+Where no delay buffer lands within 4 ps over the target and 10 ps or more are missing, the root takes the buffer that comes nearest only if it comes nearer than none; before release 1.3 it took a BUFx16f there, which left the final revision with the halt on frame error 13 ps over its target and its routed clk means outside the band (run record: Halt on frame error). The base never reaches that case, and its build is unchanged.
+
 The steps are set at SS. At FF a delay buffer adds about half of its SS delay, while the branches that it balances differ by wire as well as cells, so the balance at FF is looser than at SS. The routed figures at both corners come from ``make clock-report`` (table below), and the root trim adds at most a few picoseconds of spread, since its delay is common.
 
 Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on (release 1.2), take it back:

@@ -211,10 +211,13 @@ proc trim_trunk {clock target} {
     puts [format "%s insertion is %.1f ps over its target" $clock [expr {$mean - $target}]]
   }
 
-  # Whole buffers while a whole one fits, then the size that comes nearest.
+  # Whole buffers while a whole one fits, then the size that comes nearest. Where none lands
+  # within 4 ps over the target and 10 ps or more are missing, the buffer that comes nearest is
+  # taken only if it comes nearer than the insertion without it.
   set added 0
   while {$target - $mean > 4.0 && $added < 12} {
     set best ""
+    set nearest ""
     foreach master {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
       set buffer [delay_before $root $master]
       estimate_parasitics -placement
@@ -222,10 +225,11 @@ proc trim_trunk {clock target} {
       remove_delay $buffer $root
       set miss [expr {abs($target - $trial)}]
       if {$trial <= $target + 4.0 && ($best eq "" || $miss < [lindex $best 0])} { set best [list $miss $master] }
+      if {$nearest eq "" || $miss < [lindex $nearest 0]} { set nearest [list $miss $master] }
     }
     if {$best eq ""} {
-      set best [list 0 BUFx16f_ASAP7_75t_R]
-      if {$target - $mean < 10.0} break
+      if {$target - $mean < 10.0 || [lindex $nearest 0] >= $target - $mean} break
+      set best $nearest
     }
     delay_before $root [lindex $best 1]
     incr added

@@ -182,4 +182,26 @@ The final revision's patch now applies after the halt's (``eco/halt.patch``, the
 
 Our floorplan, routed, scan, reset and both equivalence checks pass on it, and the CI dry run's bench, mutants and coverage of its patch pass. Its whole sign-off was not run in this work.
 
-The clk means miss the band. At the tree step the trunk's mean was 379.6 ps against the 392 ps target, and no delay buffer landed within 4 ps over the target, so the trim took a BUFx16f anyway and ended at 405.0 ps, 13 ps over. The base (365.3 ps before trimming) and release 1.2's final found a buffer that fitted. A trial that takes the buffer nearest the target only when it comes nearer than none ends the tree step at 400.9 ps (BUFx2); it is not committed, and its routed means are given below once measured. The smallest delay buffer moves the mean by about 21 ps, more than the band's 15 ps. The base must keep its build, so any such change has to leave the base's stages as they are, which the start digest of the metal-only change checks in CI.
+The clk means miss the band. At the tree step the trunk's mean was 379.6 ps against the 392 ps target, and no delay buffer landed within 4 ps over the target, so the trim took a BUFx16f anyway and ended at 405.0 ps, 13 ps over. The base (365.3 ps before trimming) and release 1.2's final found a buffer that fitted. The trim now takes, in that case, the buffer that comes nearest the target, and only if it comes nearer than none (``flow/clock_insertion.tcl``). On the final revision it took a BUFx2 and ended the tree step at 400.9 ps, and the routed block (same flow otherwise, ``make clock-report`` in a folder of its own) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final, trim as before
+     - final, trim as now
+   * - clk mean at SS, FF
+     - 365.2 ps, 208.8 ps (outside the band)
+     - 358.2 ps, 205.3 ps (inside, by 1.3 and 2.2 ps)
+   * - hclk mean at SS, FF
+     - 181.4 ps, 103.1 ps
+     - 180.8 ps, 102.6 ps
+   * - macro lead at SS, FF
+     - 2.2 to 11.9 ps, 2.2 to 11.5 ps
+     - 2.6 to 12.5 ps, 1.5 to 12.0 ps
+   * - layout timer, setup at SS, hold at FF
+     - +5.8 ps, +6.3 ps
+     - +6.0 ps, +8.3 ps
+
+The final revision stays close to the band's upper edge at SS. The base must keep its build: its tree step never reaches the changed case, and the base rebuilt from the tree step on with the new trim gave its routed DEF byte for byte (PASS start_digest, and in CI the metal-only stage checks it again).

@@ -127,7 +127,7 @@ Closed:
 Open:
 
 - Release 1.3 is not declared. The changed base passed 29 checks of its whole sign-off, all but the record, which has no row for it yet. The record run (a clean-checkout `make signoff`, which now builds the base, the changed base and the final revision and signs off each) and the release run after it were not made (run record: Halt on frame error).
-- The final revision with the change misses the clock band: its clk means are 365.2 ps at SS and 208.8 ps at FF, 5.7 and 1.3 ps outside the band of 352 and 200 ps ± 7.5. The tree step's trim overshoots its target by 13 ps when no delay buffer fits, and the smallest buffer moves the mean by about 21 ps. Its whole sign-off was not run.
+- The final revision with the change lies in the clock band only narrowly: its clk means are 358.2 ps at SS and 205.3 ps at FF against 352 and 200 ps ± 7.5, after a fix of the tree step's trim (with the trim as before, 365.2 and 208.8 ps, outside). Its whole sign-off was not run.
 - The metal-only change reroutes 87 nets: the 84 that it changes and 3 neighbours that the detailed router moved. Keeping every other wire fixed was not tried.
 - Our own equivalence jobs cannot pair the changed base's netlist with the synthesis of the patch, whose clock gates synthesis merges otherwise. The sign-off's equivalence check proves that pair, and CI runs it; our own jobs prove the patch's synthesis equal to its RTL.
 - Hold at FF is thin in the final revision: +2.8 ps at sign-off on the view stream's input `s_view_tlast`, where the layout timer reads +7.7 ps. The sign-off's fast session counts the input delays from a register pin whose clock arrives 4.4 ps before the pin that the layout's two-corner session takes, and the ECO's 8 ps hold margin covers only the difference of the extractions. Register-to-register ends keep at least 6.6 ps. Timing the ECO's hold repair against the fast corner's own reference pin is not done, since it changes the flow and needs a sign-off with the record and a release run of its own (record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast timing view, written without the driving cell, carries a hold requirement of up to 3.3 ps on the view inputs (integration notes, section Port budgets).
