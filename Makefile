@@ -107,12 +107,12 @@ $(eval $(call stage,4_grid,grid,$(LAYOUT_DIR)/3_pins.odb))
 $(eval $(call stage,5_scan,scan_swap,$(LAYOUT_DIR)/4_grid.odb))
 $(eval $(call stage,6_gplace,gplace,$(LAYOUT_DIR)/5_scan.odb,flow/spares.tcl))
 $(eval $(call stage,7_stitch,scan_stitch,$(LAYOUT_DIR)/6_gplace.odb,flow/scan_domains.tcl))
-$(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb))
+$(eval $(call stage,8_place,repair,$(LAYOUT_DIR)/7_stitch.odb,flow/port_buffers.tcl))
 $(eval $(call stage,9_groute,groute,$(LAYOUT_DIR)/8_place.odb))
-$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl))
+$(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl flow/scan_reorder.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl flow/port_buffers.tcl))
 $(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
 $(eval $(call stage,12_balance,balance,$(LAYOUT_DIR)/11_route.odb,flow/clock_balance.tcl))
-$(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/12_balance.odb,flow/clock_balance.tcl))
+$(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/12_balance.odb,flow/clock_balance.tcl flow/port_buffers.tcl))
 ifdef METAL_START
 # A metal-only change starts from the routed base in METAL_START, once its DEF is proved to be
 # the released one.

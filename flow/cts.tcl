@@ -149,6 +149,8 @@ report_checks -path_delay max -fields {fanout} > $build/cts_unrepaired_path.txt
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -setup -setup_margin 10
+source $::env(FLOW_DIR)/port_buffers.tcl
+restore_port_buffers $build/port_buffers.txt
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

@@ -34,6 +34,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
+source $::env(FLOW_DIR)/port_buffers.tcl
+restore_port_buffers $build/port_buffers.txt
 # Hold repair pads only the ends that miss 8 ps (ECO_HOLD_ARGS, with the router's own
 # settings). Left to itself it also pads ends that meet the margin: on the balanced base it added 1,277 buffers, mostly on port inputs and geometry's
 # table, where 5 ends missed 5 ps. The 8 ps cover sign-off's extraction, which read hold 2 ps

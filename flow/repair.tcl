@@ -6,10 +6,13 @@ estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_ports
+source $::env(FLOW_DIR)/port_buffers.tcl
+write_port_buffer_list $build/port_buffers.txt
 
 # ELECTRICAL AND TIMING REPAIR
 repair_design
 repair_timing -setup
+restore_port_buffers $build/port_buffers.txt
 # Setup repair takes out buffers, so slew and load are repaired once more behind it.
 repair_design
 
