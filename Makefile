@@ -191,8 +191,9 @@ check-floorplan-bad: $(LAYOUT_DIR)/8_place.odb
 	grep "^FAIL utilisation" $(LAYOUT_DIR)/check_outline_bad.log
 
 # The same check on the routed block, where the corridors must also be free of signal wires.
-# The final revision also compares its pins with the base's (BASE_PIN_LIST).
-check-routed: $(LAYOUT_DIR)/13_finish.odb
+# The final revision also compares its pins with the base's (BASE_PIN_LIST). The check reads the
+# synthesized netlist, which the changed base's own flow does not build before its equivalence.
+check-routed: $(LAYOUT_DIR)/13_finish.odb $(NETLIST)
 	DEF=$(FINAL_DIR)/$(DESIGN_TOP).def NETLIST=$(NETLIST) PIN_LIST=$(LAYOUT_DIR)/pins.txt \
 	  SPARE_LIST=$(LAYOUT_DIR)/spares.txt openroad -no_splash -exit scripts/check_floorplan.tcl
 
