@@ -9,7 +9,7 @@ Rows C1 to C10 come from a review of the spare cells and the common clock struct
 
 Rows C11 to C19 come from a review of the clock balance after routing (Coffeeberry projector slice: plan, section Clock trees), made after the flow change of commit 087300d and before its sign-off with the record. The reviewer worked the balance at FF, a macro whose clock buffer is made smaller, the lower hold margin on port and scan paths, the SLVT limit, and a later metal-only change on the balanced tree.
 
-Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error; plan, section Halt on frame error), made after the first run of its metal-only stage and before its sign-off. The reviewer worked the new CTRL bit's write, crossing, read-back and reset from its spare group, the farthest new net, the halt set in the same cycle as the start of a set, the hold of a rewired net with only spare buffers, and a scan link cut in metal.
+Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error; plan, section Halt on frame error), made after the first run of its metal-only stage and before its sign-off. The reviewer worked the new CTRL bit's write, crossing, read-back and reset from its spare group, the farthest new net, the halt set in the same cycle as the start of a set, the hold of a rewired net with only spare buffers, and a scan link cut in metal. Row H11 records a fault that a sign-off subset found in the final revision's layout after that review.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,8 @@ Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projec
      - Figures were given without their run (the 403 ps slew before the far buffer, the 87 rerouted nets, the four-state check, the equivalence), and two costs were unstated: the take net grew from 24.7 to 114.7 um and the tile frame error's from 3.0 to 84.9 um, with 233 ps of slew.
      - The run record of the change gives each figure with its run, the plan states the two costs, and every check that was not run is listed.
      - run record: Halt on frame error
+   * - H11
+     - high
+     - In the final revision with the change, the placement stage's setup repair took out the only buffer of ``s_view_tvalid``, which had met that buffer before ``buffer_ports`` and so got none from it; the port then drove an AND gate directly and the sign-off's electrical check failed (port_buffers).
+     - The placement, tree and ECO stages put a buffer of the listed cell back on every input port that setup repair leaves without its one buffer, and keep it from later repair (plan, section Floorplan). The base's and the changed base's DEFs are unchanged by it.
+     - whole sign-off of the final revision (electrical, port_buffers); run record: Halt on frame error, section Final revision: the port buffer

@@ -263,6 +263,7 @@ The outline follows from the base netlist: standard cells counted as the scan fl
 - The 16 row banks (8.36 x 33.6 um) stand in one row of R0 macros across the north, each with a 4.5 um channel on its west side for its M4 pins, under a 12 um strip for the view stream registers. The row spans about 210 um, so it fits the core width.
 - The four tile buffers (16.72 x 84 um) stand in one row at the south-east corner, each with a 5 um pin channel, beside the tile pins on the east edge.
 - View pins are on the north edge in bit order above the banks that use them, tile pins on the east edge above the tile buffers, and AHB-Lite, clocks, resets and scan on the south edge.
+- Every input port that the logic reads meets one buffer before any logic, clocks and ``scan_en`` aside. Setup repair may take such a buffer out where the port's path is short of time, so the placement, tree and ECO stages put a buffer of the first one's cell back and keep it from later repair (``flow/port_buffers.tcl``). Since release 1.3 this holds the buffer of ``s_view_tvalid`` in the final revision; the base keeps every port buffer without it.
 - The grid has M1/M2 rails, M5 straps (0.12 um at 5.4 um pitch), M6 straps (0.288 um at 2.7 um), M7 straps (0.544 um) between the corridors, M8 straps (1.6 um at 5.4 um) and M9 straps (1.6 um at 21.6 um), which are the supply pins. Each span of M7 between two corridors has two VDD/VSS pairs at each end and pairs at most 21.6 um apart inside it. Each tile buffer has M5 straps at 2.16 um over its M4 supply pins, and each row bank M5 straps at 1.08 um and M7 straps at 4.32 um.
 - A row bank draws its current at its middle, and a bank under a corridor is fed sideways on M6 from the corridor's edges. In a band of 16 um around the middle of the bank row the M6 straps stand at 0.9 um.
 - Four M7 routing blockages run the full die height and add up to one third of the core width. They are placed where a global route without them shows the least vertical demand (``make corridors``). No supply shape, via or signal wire lies in them, so the supply crosses them on M6.

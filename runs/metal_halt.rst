@@ -138,7 +138,7 @@ Sign-off of the changed base
      - pass
      - pass: 27,704 registers against the synthesized patch; the bench on the changed netlist
 
-The two surviving mutants lie in base logic (``u_datapath.late`` and ``u_merge_tracker.stage_route``) and are the ones argued in the run record of the mutants. The run was made on an earlier stage run of this work. The stage of commit 5435456, which adds the checks of eight more base nets and of the moved loads, rebuilt the same DEF and netlist byte for byte (SHA-256 977449cb… and 23d5bc9e…). The record row and a run with it are still to come, in a clean-checkout ``make signoff`` of the three configurations.
+The two surviving mutants lie in base logic (``u_datapath.late`` and ``u_merge_tracker.stage_route``) and are the ones argued in the run record of the mutants. The run was made on an earlier stage run of this work. The stage of commit 5435456, which adds the checks of eight more base nets and of the moved loads, rebuilt the same DEF and netlist byte for byte (SHA-256 977449cb… and 23d5bc9e…). The clean-checkout ``make signoff`` of commit dd57edb rebuilt the same DEF and gave the same figures with its record (run record of the releases, section Release 1.3: the sign-off with the record): SIGNOFF PASS with 29 checks, and the changed base's rows in ``runs/signoff.csv``.
 
 Final revision with the change
 ------------------------------
@@ -168,8 +168,8 @@ The final revision's patch now applies after the halt's (``eco/halt.patch``, the
      - clk 1,892 to 1,893, hclk 822
      - clk 1,892 to 1,893, hclk 824
    * - SLVT share
-     - 8.6% of 145,358 cells
-     - 7.5% of 134,195 cells
+     - 8.6% of 145,358 cells (routed)
+     - 7.5% of 134,195 cells (placed: this figure came from the placed check and is not the routed one; the routed figure of the later build is in section Final revision: the port buffer)
    * - clk insertion mean at SS, FF (band 352 and 200 ps, each within 7.5 ps)
      - 353.7 ps, 198.2 ps
      - 365.2 ps, 208.8 ps: outside the band by 5.7 and 1.3 ps
@@ -205,3 +205,55 @@ The clk means miss the band. At the tree step the trunk's mean was 379.6 ps agai
      - +6.0 ps, +8.3 ps
 
 The final revision stays close to the band's upper edge at SS. The base must keep its build: its tree step never reaches the changed case, and the base rebuilt from the tree step on with the new trim gave its routed DEF byte for byte (PASS start_digest, and in CI the metal-only stage checks it again).
+
+Final revision: the port buffer
+-------------------------------
+
+A sign-off subset on the final revision of the record run's build (commit dd57edb, ``--only clocks,electrical``) failed one item of the electrical check::
+
+    FAIL  electrical   12 of 13 items passed, 1125 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: s_view_tvalid
+
+In the placed database ``s_view_tvalid`` drove ``_20590_`` (AND2x2) directly. Before the placement stage's ``buffer_ports`` the port already met one buffer of an earlier stage's repair (``rebuffer10868``, BUFx3), so that command left it, and the stage's setup repair then took that buffer out. In the base the same port meets no buffer before ``buffer_ports``, gets one, and keeps it, and release 1.2's final kept its own. Our checks do not look at port buffers; the sign-off's electrical check does, and CI's early sign-off on the placed database does not include it.
+
+``flow/port_buffers.tcl`` (commit b18e264) lists after ``buffer_ports`` every input port that meets one buffer alone, with its cell (552 in the base, 558 in the final revision), and after each setup repair of the placement, tree and ECO stages puts a buffer of that cell back on a listed port that no longer meets one buffer alone, kept from later repair. In the final revision it put back one, at placement::
+
+    port buffers: s_view_tvalid met _20590_/A; BUFx3_ASAP7_75t_SL port_buffer_s_view_tvalid20900 put back
+    port buffers: 558 listed, 1 put back
+
+and none at the tree and ECO stages; in the base none at any stage, and the base's routed DEF and the changed base's are unchanged byte for byte. The final revision's layout changed from placement on. From a fresh clone of commit b18e264 (``make -j 2 layout-revision final-layout-revision THREADS=8``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - final, dd57edb
+     - final, b18e264
+   * - port buffers
+     - ``s_view_tvalid`` meets an AND gate
+     - every listed port meets one buffer
+   * - layout timer after the ECO and fill, setup at SS, hold at FF
+     - +6.0 ps, +8.3 ps
+     - +7.3 ps, +8.5 ps
+   * - clk tree step, before trim and after
+     - 379.6 ps, 400.9 ps
+     - 376.9 ps, 398.1 ps
+   * - clk mean at SS, FF (band 352 and 200 ps, each within 7.5 ps)
+     - 358.2 ps, 205.3 ps
+     - 356.7 ps, 204.3 ps
+   * - hclk mean at SS, FF (band 181 and 99 ps)
+     - 180.8 ps, 102.6 ps
+     - 184.6 ps, 101.9 ps
+   * - clk registers at SS with derates, macro lead at SS
+     - 323.7 to 395.1 ps (71.4), 2.6 to 12.5 ps
+     - 321.6 to 392.5 ps (70.9), 0.6 to 14.0 ps
+   * - hold buffers (tree stage, ECO)
+     - 171 and 3,874, 26 (4,071)
+     - 186 and 3,912, 35 (4,133)
+   * - routed cells (fillers and taps not counted), SLVT share
+     - not counted (the run stopped before the final's own checks)
+     - 139,982, 10.7%
+
+The whole sign-off of the final revision from that clone (run record of the releases, section Release 1.3: the sign-off with the record) ended in SIGNOFF PASS with 29 checks and its record: electrical 13 of 13 (port_buffers included), setup +8.3 ps at SS, hold +6.1 ps at FF (release 1.2's final: +9.3 and +2.8 ps), 262.8 mW, drop 1.98% on VDD, frozen pins, pin order and outline unchanged against the base, mutants 29 of 30 (19 of 20), lines 99.6%. Our own checks passed on it, and its 1,193 pin shapes equal the base's.
+

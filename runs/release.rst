@@ -1,5 +1,5 @@
 Release 1.0: both revisions from one clean checkout, with the release bars
-=========================================================================
+==========================================================================
 
 We cloned the repository at commit 2b98704 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``. It built both revisions side by side from synthesis to GDS and the hand-off views, then, one revision at a time, ran our own checks and the whole sign-off ``signoff run CONFIG -j 4 --release`` on ``signoff/coffeeberry.toml`` and on ``signoff/coffeeberry_final.toml``, and last compared the final revision's routed pins with the base's (``make final-check-routed``). Nothing stood in ``signoff/pending``. A release run writes no figures: it compares its own with ``runs/signoff.csv`` (check ``record``), so the record was not rewritten.
 
@@ -277,3 +277,75 @@ Every figure of both reports equals that of the sign-off with the record of comm
 The whole command took 166.0 minutes and ended with exit 0. The machine's memory in use, sampled every 30 seconds over the whole command, peaked at 27.7 GB. Nothing else ran beside it apart from two short timing sessions on the record build in its first 15 minutes.
 
 Release 1.2 is therefore commit 33ea0d6. Against release 1.0's base it meets the three clock figures that release 1.1 missed: register spread at SS with derates 71.7 ps (base) and 73.0 ps (final) against 79.6 ps, macro leads of 0.5 to 11.0 ps and 2.3 to 10.9 ps before their registers, within 1.2 ps after to 16.2 ps before, and 4,074 hold buffers in the base against 4,467. Its hold at FF is smaller than release 1.1's, +6.3 ps in the base and +2.8 ps in the final revision (record: Spare cells and common clock trunk, section Hold at sign-off after the balance).
+
+Release 1.3: the sign-off with the record
+-----------------------------------------
+
+Release 1.3 adds the halt on frame error: a metal-only change to release 1.2's routed base (``signoff/coffeeberry_halt.toml``, run record: Halt on frame error) and the same change in the final revision's RTL, laid out again by its own flow. ``make signoff`` now builds the base, the changed base and the final revision, runs our own checks on each and then its whole sign-off, one at a time.
+
+We cloned the repository at commit dd57edb into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8`` from 21:47 UTC. The base and the final revision were laid out side by side in 9 minutes, then the metal-only stage proved its start (``PASS start_digest``, the routed DEF e5344d90…) and rebuilt the changed base's DEF 977449cb… and netlist, byte for byte those of the stage runs in the run record.
+
+Base revision (``signoff/coffeeberry.toml``), 81 minutes, excerpt::
+
+    PASS  equiv        6 of 6 items passed, 531 s
+    PASS  slack        42 of 42 items passed, 1461 s
+    PASS  ir           2 of 2 items passed, 2387 s
+    PASS  gatesim      24 of 24 items passed, 3106 s
+    PASS  drc          3 of 3 items passed, 4333 s
+    PASS  routing      6 of 6 items passed, 4739 s
+    PASS  mutants      2 of 2 items passed, 4889 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 16 figures equal release 1.2's to the digits recorded, so the base's rows of ``runs/signoff.csv`` did not change: setup +6.8 ps, hold +6.3 ps, 259.98 mW, drop 1.98% on VDD, mutants 28 of 30 (19 of 20 in control), lines 99.5%. Our own checks passed on the base, with no ``own check failed`` line.
+
+Changed base (``signoff/coffeeberry_halt.toml``), 64 minutes, excerpt::
+
+    PASS  equiv        6 of 6 items passed, 571 s
+    PASS  frozen       4 of 4 items passed, 632 s
+    PASS  slack        42 of 42 items passed, 1234 s
+    PASS  gatesim      24 of 24 items passed, 2569 s
+    PASS  routing      6 of 6 items passed, 3702 s
+    PASS  drc          3 of 3 items passed, 3707 s
+    PASS  mutants      2 of 2 items passed, 3825 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry_halt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes to base layers, pins, pin order and outline, and the goals 0 cells added, removed, moved and resized and 87 nets rerouted (at most 90). Setup +9.0 ps (``s_view_tdata[58]``), hold +6.3 ps, 259.99 mW, drop 1.98% on VDD and 1.89% on VSS, equivalence of 27,704 registers against the synthesized patch, mutants 29 of 30 (19 of 20), lines 99.5%. These are the figures of the stage run's sign-off in the run record; the record check of that run had failed only for want of these rows.
+
+Of the changed base's own checks, the clock report (every mean in the band), scan shift, four-state reset, synthesis equivalence and the LEF pins with their failing case passed, and the routed check stopped: ``couldn't open "build/halt/synth/coffeeberry.v"``. The check reads the synthesis of the patch, which the changed base's flow does not need and which the equivalence check, later in the list, builds; CI had run the two in the other order. Commit 26c1b7d makes the check depend on the netlist. In a working copy with the Makefile and flow of commit 26c1b7d, on the same changed DEF (977449cb…) built there, ``make halt-check-routed`` then synthesized the patch and passed every item (1,193 pin shapes equal to the base's, 2,804 spares listed and in place, clk chains 1,826 to 1,828 flops, SLVT 7.9% of 131,654 cells).
+
+The run was stopped before the final revision's sign-off. A sign-off subset of the final revision on the run's build (``--only slack,frozen`` and ``--only clocks,electrical``, each with its own folder), started beside the base's sign-off, had failed the electrical check::
+
+    FAIL  electrical   12 of 13 items passed, 1125 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: s_view_tvalid
+
+Setup repair at placement had taken out the buffer of ``s_view_tvalid``, which then drove an AND gate directly; the port was one that met a single buffer before ``buffer_ports``, so that command left it as it was (run record: Halt on frame error, section Final revision: the port buffer). Commit b18e264 lists after ``buffer_ports`` every input port that meets one buffer, and the placement, tree and ECO stages put a buffer of the same cell back where setup repair took one out. It leaves the base's and the changed base's DEFs byte for byte as they were (e5344d90… and 977449cb… again in the clone below).
+
+The record run of commit dd57edb started at 21:47 and was stopped at 00:54 UTC, when the changed base's sign-off had ended; the base's sign-off took 81 minutes while the sign-off subsets of the final revision shared the machine, the changed base's 64.
+
+Commit b18e264: the final revision's sign-off with the record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cloned the repository at commit b18e264 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran from 23:50 UTC the steps of ``make signoff`` that the final revision needs: ``make -j 2 --output-sync=recurse layout-revision final-layout-revision THREADS=8`` (13 minutes), ``make halt-layout-revision THREADS=8``, then, once the record run above had stopped, ``make final-signoff-revision THREADS=8`` (our own checks, then ``signoff run signoff/coffeeberry_final.toml -j 4 --record``) and ``make final-check-routed``. The base's routed DEF (e5344d90…) and the changed base's (977449cb…) equal those of the record run of commit dd57edb byte for byte, so that run's rows stand for them. The final revision's DEF is 83951b48….
+
+Final revision (``signoff/coffeeberry_final.toml``), 64 minutes, excerpt::
+
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  frozen       3 of 3 items passed, 330 s
+    PASS  electrical   13 of 13 items passed, 1011 s
+    PASS  slack        42 of 42 items passed, 1014 s
+    PASS  gatesim      24 of 24 items passed, 2274 s
+    PASS  drc          3 of 3 items passed, 3415 s
+    PASS  routing      6 of 6 items passed, 3677 s
+    PASS  mutants      2 of 2 items passed, 3862 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +8.3 ps at SS (``s_view_tdata[64]`` into ``u_view_in.m_data[64]``), hold +6.1 ps at FF (``ahb_haddr[6]`` into ``u_ahb_regs.aperture_index[4]``), 262.8 mW, drop 1.98% on VDD and 1.89% on VSS, 119,961 synthesized cells, mutants 29 of 30 (19 of 20 in control), lines 99.6%, view-set interval 1,040 cycles and switch latency 6 with the weighting on and off, frozen pins, pin order and outline with 0 changes. Our own checks passed with no ``own check failed`` line: placed and routed floorplan checks (routed: 139,982 cells, SLVT 10.7%; 16 chains, clk 1,892 to 1,893 flops), the clock report (clk means 356.7 ps at SS and 204.3 ps at FF, hclk 184.6 and 101.9 ps), scan shift, four-state reset and both equivalence jobs (EQUIVALENT, exit 0). ``make final-check-routed`` found 1,193 pin shapes equal to the base's. The final revision's hold at FF, +2.8 ps in release 1.2, is +6.1 ps here.
+
+The clean clone's commands took 140 minutes in all, of which 50 were spent waiting for the record run. The machine's memory in use, sampled each minute, peaked at 37.4 GB at 00:00 UTC, while this clone's two layouts, the record run's changed-base own checks and a working copy's layout ran side by side; during the final's sign-off, which ran alone, it peaked at 28.4 GB.
+
+``runs/signoff.csv`` now holds the base's rows (unchanged, from the record run of commit dd57edb), the changed base's (new, from that run) and the final revision's (from this run). The release run, one clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of the commit that holds them, is still to be made; release 1.3 is not declared before it passes.

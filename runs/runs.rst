@@ -251,7 +251,25 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 145,358
+   * - 4c1b5d1 with the halt patch
+     - 4
+     - final, changed base: the metal-only stage on release 1.2's routed base (record run of commit dd57edb, clean checkout, 8 threads)
+     - +5.2
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 131,654
+   * - final revision with the halt (patches)
+     - 4
+     - final, port buffers put back (commit b18e264, clean checkout, 8 threads)
+     - +7.3
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 139,982
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst`` and, from release 1.0 on, in ``release.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``, ``clock_trunk.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``, ``clock_trunk.rst``, ``metal_halt.rst``.

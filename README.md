@@ -6,7 +6,7 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `make picture` and `make final-picture` on the release run's routed DEFs of commit 2b98704 drew the same picture byte for byte, since both revisions share outline, macros, pins and corridors, and so did `make picture`, run after the release run of commit 33ea0d6 on its build. `doc/units.png` shows the placed cells by unit.
 
-**Status. Release 1.2 is commit 33ea0d6, and both revisions are signed off in it.** One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included). Our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.2: the release run). Against release 1.0, release 1.2 adds spare cells for metal-only changes to both revisions and one clock structure for both: a trunk built from the floorplan and balanced again on the routed block, so that the final revision can replace the base at the chip's top at the same clock insertion (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). Release 1.1 (commit b9a03ef) had the spares and the trunk without the balance and missed three clock figures of release 1.0. Each release is still built by its own commit.
+**Status. Release 1.2 is commit 33ea0d6, and both revisions are signed off in it.** One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included). Our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.2: the release run). Against release 1.0, release 1.2 adds spare cells for metal-only changes to both revisions and one clock structure for both: a trunk built from the floorplan and balanced again on the routed block, so that the final revision can replace the base at the chip's top at the same clock insertion (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). Release 1.1 (commit b9a03ef) had the spares and the trunk without the balance and missed three clock figures of release 1.0. Each release is still built by its own commit. Release 1.3 (halt on frame error, below) has its record: the base, the changed base and the final revision with the change each passed their whole sign-off with it, and its release run is still to be made.
 
 ## Targets and results
 
@@ -53,17 +53,22 @@ The three releases, each from its own release run:
 
 Release 1.3 adds a halt on frame error: with CTRL bit 3 (`halt_on_error`) set, a frame that ERR_FRAME counts stops the slice from starting view sets until software clears it, and STATUS bit 5 (`halted`) shows the halt. ID reads 0x434211nn in the changed base and 0x434212nn in the final revision (interface note, section Halt on frame error). The base revision's base layers are fixed since release 1.2, so the base takes the change in metal only: `make halt-finish` checks that the routed base is release 1.2's (its DEF against `eco/halt_start.sha256`) and rewires 28 spare cells on it, and the final revision takes the change in its RTL and is laid out again by its own flow (plan, section Halt on frame error; run record: Halt on frame error). Release 1.2 is still built by its own commit.
 
-| figure | release 1.2 base (33ea0d6) | changed base |
-|---|---|---|
-| whole sign-off | SIGNOFF PASS, 29 checks | 29 checks passed; record not yet run (no row for the changed base), so not signed off |
-| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen base layers, pins, pin order, outline) |
-| nets rerouted | | 87: the change's 84 and 3 neighbours that the router moved |
-| setup at SS, hold at FF | +6.8 ps, +6.3 ps | +9.0 ps, +6.3 ps |
-| static drop VDD, power | 1.98%, 260.0 mW | 1.98%, 260.0 mW |
-| clock means at SS (clk, hclk), macro lead | 346.5 ps, 182.7 ps; 0.5 to 11.0 ps | 346.7 ps, 182.8 ps; 0.5 to 11.0 ps |
-| scan chains | 15 clk of 1,826 to 1,827, hclk 301 | clk chains 0 and 6 one flop longer, hclk 303 |
+The record is written, the release run is not made yet. The clean-checkout `make signoff THREADS=8` of commit dd57edb gave SIGNOFF PASS with the record on the base (28 checks, figures equal to release 1.2's) and on the changed base (29); its final revision failed the electrical check in a sign-off subset (an input port without a buffer), so the run was stopped before the final's sign-off. Commit b18e264 puts such buffers back, leaves both base DEFs unchanged byte for byte, and the final revision's whole sign-off from a clean checkout of it gave SIGNOFF PASS with the record (29 checks, the electrical check included) (run record of the releases, section Release 1.3: the sign-off with the record).
 
-The changed base's figures come from `signoff run signoff/coffeeberry_halt.toml -j 4` on a stage run of this work; the stage of commit 5435456 rebuilds that DEF and netlist byte for byte. The final revision with the change is rebased and laid out in the base outline and pins; its figures are in the run record.
+| figure | base, release 1.2 (33ea0d6) | changed base (record run of dd57edb) | final, release 1.2 (33ea0d6) | final with the change (record run of b18e264) |
+|---|---|---|---|---|
+| whole sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, record written | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks, record written |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen base layers, pins, pin order, outline) | | laid out again in the base outline; 1,193 pin shapes equal to the base's |
+| nets rerouted | | 87: the change's 84 and 3 neighbours that the router moved | | |
+| setup at SS, hold at FF | +6.8 ps, +6.3 ps | +9.0 ps, +6.3 ps | +9.3 ps, +2.8 ps | +8.3 ps, +6.1 ps |
+| static drop VDD, power | 1.98%, 260.0 mW | 1.98%, 260.0 mW | 1.98%, 263.6 mW | 1.98%, 262.8 mW |
+| mutants (control), lines | 28 of 30 (19 of 20), 99.5% | 29 of 30 (19 of 20), 99.5% | 29 of 30 (19 of 20), 99.6% | 29 of 30 (19 of 20), 99.6% |
+| clock means at SS (clk, hclk), macro lead at SS | 346.5 ps, 182.7 ps; 0.5 to 11.0 ps | 346.7 ps, 182.8 ps; 0.5 to 11.0 ps | 353.7 ps, 179.9 ps; 2.3 to 10.9 ps | 356.7 ps, 184.6 ps; 0.6 to 14.0 ps |
+| clk registers at SS with derates | 311.8 to 383.6 ps (71.7) | 71.9 ps of spread | 316.6 to 389.6 ps (73.0) | 321.6 to 392.5 ps (70.9) |
+| scan chains | 15 clk of 1,826 to 1,827, hclk 301 | clk chains 0 and 6 one flop longer, hclk 303 | clk 1,892 to 1,893, hclk 822 | clk 1,892 to 1,893, hclk 824 |
+| synthesized cells, routed cells, SLVT share | 111,751; 131,654; 7.9% | the base's cells, 28 spares taken | 124,502; 145,358; 8.6% | 119,961; 139,982; 10.7% |
+
+The changed base's figures are the record run's, which equal those of the stage run's sign-off in the run record. The final's clock and cell figures come from our own checks in the clean clone of commit b18e264, its sign-off figures from its whole run there.
 
 ## Building
 
@@ -110,7 +115,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 Closed:
 
-- Halt on frame error (release 1.3, not yet released): specified in the interface note with its conflicts and resets, reviewed (design review rows H1 to H10), patch `eco/halt.patch` with RTL, model, vectors and bench, and a metal-only stage (`make halt-finish`) that starts only from release 1.2's routed base, rewires 28 spares, adds, removes, moves and resizes no cell, and keeps pins, pin order and outline (sign-off frozen check). Our routed, scan, reset, clock-band, LEF-pin and equivalence checks pass on the changed base, and the final revision's patch is rebased on it.
+- Halt on frame error (release 1.3, record written, release run not yet made): specified in the interface note with its conflicts and resets, reviewed (design review rows H1 to H11), patch `eco/halt.patch` with RTL, model, vectors and bench, and a metal-only stage (`make halt-finish`) that starts only from release 1.2's routed base, rewires 28 spares, adds, removes, moves and resizes no cell, and keeps pins, pin order and outline (sign-off frozen check). Our routed, scan, reset, clock-band, LEF-pin and equivalence checks pass on the changed base, and the final revision's patch is rebased on it. Whole sign-offs with the record: base and changed base SIGNOFF PASS in the clean-checkout run of commit dd57edb, the final revision with the change SIGNOFF PASS in that of commit b18e264, which puts back an input port's buffer that setup repair had taken out in the final revision (plan, section Floorplan; design review row H11) and leaves both base DEFs unchanged byte for byte (run record of the releases, section Release 1.3: the sign-off with the record).
 - Specification (doc/plan.rst, doc/interface.rst) and design review (doc/design_review.rst): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, C1 to C10 for the spare cells and the common clock structure, and C11 to C19 for the clock balance after routing, each with its test or run.
 - RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
 - Release 1.2 at commit 33ea0d6: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations, the record check included, and our own checks passed on both (run record of the releases, section Release 1.2: the release run). The record came from the clean-checkout sign-off of commit 087300d, which has the same flow. Releases 1.0 (commit 2b98704) and 1.1 (commit b9a03ef) passed their own release runs in the same way.
@@ -126,11 +131,12 @@ Closed:
 
 Open:
 
-- Release 1.3 is not declared. The changed base passed 29 checks of its whole sign-off, all but the record, which has no row for it yet. The record run (a clean-checkout `make signoff`, which now builds the base, the changed base and the final revision and signs off each) and the release run after it were not made (run record: Halt on frame error).
-- The final revision with the change lies in the clock band only narrowly: its clk means are 358.2 ps at SS and 205.3 ps at FF against 352 and 200 ps ± 7.5, after a fix of the tree step's trim (with the trim as before, 365.2 and 208.8 ps, outside). Its whole sign-off was not run.
+- Release 1.3 is not declared: its release run, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of the three configurations, is not made yet. The record in `runs/signoff.csv` comes from two clean-checkout runs, since the first (commit dd57edb) was stopped after the changed base when its final revision failed the electrical check; the base's and the changed base's DEFs are the same in both. In that run the changed base's routed check stopped on a netlist that its own checks had not yet built (fixed in commit 26c1b7d and passed after it in a working copy); the release run is the first clean-checkout run with that fix.
+- The final revision with the change lies in the clock band with less room than release 1.2's: its clk means are 356.7 ps at SS and 204.3 ps at FF against 352 and 200 ps ± 7.5 (commit b18e264), after a fix of the tree step's trim (with the trim as before, 365.2 and 208.8 ps, outside). At FF one macro is clocked 3.9 ps after its registers (the base: 1.2 ps after); the lead at SS, which the balance aims at, is 0.6 to 14.0 ps.
 - The metal-only change reroutes 87 nets: the 84 that it changes and 3 neighbours that the detailed router moved. Keeping every other wire fixed was not tried.
 - Our own equivalence jobs cannot pair the changed base's netlist with the synthesis of the patch, whose clock gates synthesis merges otherwise. The sign-off's equivalence check proves that pair, and CI runs it; our own jobs prove the patch's synthesis equal to its RTL.
-- Hold at FF is thin in the final revision: +2.8 ps at sign-off on the view stream's input `s_view_tlast`, where the layout timer reads +7.7 ps. The sign-off's fast session counts the input delays from a register pin whose clock arrives 4.4 ps before the pin that the layout's two-corner session takes, and the ECO's 8 ps hold margin covers only the difference of the extractions. Register-to-register ends keep at least 6.6 ps. Timing the ECO's hold repair against the fast corner's own reference pin is not done, since it changes the flow and needs a sign-off with the record and a release run of its own (record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast timing view, written without the driving cell, carries a hold requirement of up to 3.3 ps on the view inputs (integration notes, section Port budgets).
+- Hold at FF is thin in release 1.2's final revision: +2.8 ps at sign-off on the view stream's input `s_view_tlast`, where the layout timer reads +7.7 ps. The sign-off's fast session counts the input delays from a register pin whose clock arrives 4.4 ps before the pin that the layout's two-corner session takes, and the ECO's 8 ps hold margin covers only the difference of the extractions. Register-to-register ends keep at least 6.6 ps. Timing the ECO's hold repair against the fast corner's own reference pin is not done, since it changes the flow and needs a sign-off with the record and a release run of its own (record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast timing view, written without the driving cell, carries a hold requirement of up to 3.3 ps on the view inputs (integration notes, section Port budgets). With the halt on frame error (commit b18e264) the final revision's hold at FF is +6.1 ps at sign-off (`ahb_haddr[6]` into `u_ahb_regs.aperture_index[4]`, again a port input); its hold repair is unchanged.
+- CI runs no electrical check on the routed layouts, so an input port left without its buffer, as in the final revision of commit dd57edb, shows only in a whole sign-off or its electrical subset.
 - Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
