@@ -127,7 +127,7 @@ Closed:
 - Equivalence: the synthesized netlist equals the RTL, and the final netlist equals the synthesized one by a paired and a free-register job, with the spares left out of the compared copy. The failing cases must find a difference: an inverted register gives exit 1, an inverted output gives exit 1 on the free job (the paired job answers 2).
 - Placement by unit: `make unit-picture` draws the placed cells by unit (`doc/units.png`). Region guides for the merge accumulators and for geometry were tried and made timing worse, so the flow uses none (record: Placement by unit and placement guides).
 - Hand-off views of each revision by `make views` and `make final-views`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
-- CI (`.ci/run`, 25 to 40 minutes; dry runs of commits 242c709 and f04f232 from a fresh clone with an empty HOME passed in 27.5 and 37.5 minutes): the halt patch's synthesis equivalence, vectors, reset check, bench, mutants and coverage beside both revisions; once the base is routed, the start digest's failing case, the metal-only stage with its slack and DRC gate (the start digest proved), the sign-off's equivalence of the changed netlist, its routed and scan checks; and both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
+- CI (`.ci/run`, 25 to 40 minutes; dry runs of commits 242c709, f04f232 and 8a29c27 from a fresh clone with an empty HOME passed in 27.5, 37.5 and 38.2 minutes): the halt patch's synthesis equivalence, vectors, reset check, bench, mutants and coverage beside both revisions; once the base is routed, the start digest's failing case, the metal-only stage with its slack and DRC gate (the start digest proved), the sign-off's equivalence of the changed netlist, its routed and scan checks; and both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
 
 Open:
 
