@@ -46,14 +46,13 @@ LAYOUT_DIR := $(BUILD)/layout
 FINAL_DIR := $(BUILD)/final
 export BUILD_DIR := $(LAYOUT_DIR)
 export FINAL_DIR
-export METAL_START
 export SDC_FILE := $(SDC_FUNC)
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SYNTH_DIR
 export RTL_FILES
 export SYNTH_EFFORT
 
-.PHONY: halt-sources halt-start-digest halt-start-bad ci-bench ci-rest halt-ci-change equiv-signoff lef-pins lef-pins-bad synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
+.PHONY: equiv-signoff synth floorplan layout-revision signoff-revision ci-revision final-sources final-check-routed place groute cts route balance eco finish gds views check-routed check-routed-bad clock-report clock-shape signoff check-floorplan check-floorplan-bad early cell-count freeze clean-flow FORCE run-script corridors picture unit-picture vectors-check bench-signoff ci flow-slack flow-slack-bad spare-density clock-compare-bad
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/5_scan.odb
@@ -113,23 +112,7 @@ $(eval $(call stage,10_cts,cts,$(LAYOUT_DIR)/8_place.odb,flow/scan_domains.tcl f
 $(eval $(call stage,11_route,route,$(LAYOUT_DIR)/10_cts.odb))
 $(eval $(call stage,12_balance,balance,$(LAYOUT_DIR)/11_route.odb,flow/clock_balance.tcl))
 $(eval $(call stage,12_eco,eco,$(LAYOUT_DIR)/12_balance.odb,flow/clock_balance.tcl flow/port_buffers.tcl))
-ifdef METAL_START
-# A metal-only change starts from the routed base in METAL_START, once its DEF is proved to be
-# the released one.
-$(LAYOUT_DIR)/13_finish.stamp: $(METAL_START)/13_finish.odb $(METAL_START)/spares.txt $(LAYOUT_DIR)/start.ok \
-  flow/$(METAL_SCRIPT).tcl $(COMMON) FORCE
-	$(call stamp,$(SETTINGS))
-
-$(LAYOUT_DIR)/13_finish.odb: $(LAYOUT_DIR)/13_finish.stamp
-	SPARE_LIST=$(METAL_START)/spares.txt $(call pnr_run,flow/$(METAL_SCRIPT).tcl,$(LAYOUT_DIR)/13_finish.log)
-
-$(LAYOUT_DIR)/start.ok: $(METAL_START)/13_finish.odb $(METAL_DIGEST) scripts/check_digest.py
-	mkdir -p $(@D)
-	python3 scripts/check_digest.py $(METAL_DIGEST) $(METAL_START_DEF)
-	touch $@
-else
 $(eval $(call stage,13_finish,finish,$(LAYOUT_DIR)/12_eco.odb))
-endif
 
 # GDS
 # The cells' layouts are merged onto the final DEF as instances, with the platform's layer map
@@ -229,7 +212,6 @@ clock-report: $(LAYOUT_DIR)/13_finish.odb
 	  grep -E '^(clk|hclk) ' $(LAYOUT_DIR)/clock_report_$$corner.log > $(LAYOUT_DIR)/clock_report_$$corner.txt; \
 	done
 	cat $(LAYOUT_DIR)/clock_report_slow.txt $(LAYOUT_DIR)/clock_report_fast.txt
-	if [ -n "$(METAL_START)" ]; then tclsh scripts/clock_compare.tcl $(METAL_START) $(LAYOUT_DIR); fi
 	if [ "$(BUILD)" = build/flow ] && [ -f $(FINAL_BUILD)/layout/13_finish.odb ]; then \
 	  $(MAKE) final-clock-report > $(LAYOUT_DIR)/clock_report_final.log 2>&1 || { tail -5 $(LAYOUT_DIR)/clock_report_final.log; exit 1; }; \
 	  tclsh scripts/clock_compare.tcl $(LAYOUT_DIR) $(FINAL_BUILD)/layout; \
@@ -292,7 +274,7 @@ bench-signoff:
 # them under flow_setup_slack, flow_hold_slack or flow_router_drc (flow_final_... for the final revision).
 PENDING ?= signoff/pending
 PENDING_KEY ?= flow
-ROUTE_LOG := $(LAYOUT_DIR)/$(if $(METAL_START),13_finish,12_eco).log
+ROUTE_LOG := $(LAYOUT_DIR)/12_eco.log
 flow-slack: $(LAYOUT_DIR)/13_finish.odb
 	@setup=$$(grep -h "^worst slack max" $(LAYOUT_DIR)/13_finish.log | awk '{print $$NF}'); \
 	  hold=$$(grep -h "^worst slack min" $(LAYOUT_DIR)/13_finish.log | awk '{print $$NF}'); \
@@ -340,9 +322,7 @@ signoff-revision:
 signoff:
 	status=0; \
 	$(MAKE) -j 2 --output-sync=recurse layout-revision final-layout-revision || status=1; \
-	$(MAKE) halt-layout-revision || status=1; \
 	$(MAKE) signoff-revision || status=1; \
-	$(MAKE) halt-signoff-revision || status=1; \
 	$(MAKE) final-signoff-revision || status=1; \
 	$(MAKE) final-check-routed || status=1; \
 	exit $$status
@@ -352,32 +332,20 @@ signoff:
 CI_CHECKS := vectors-check reset-check reset-check-bad bench-signoff equiv finish flow-slack equiv-final equiv-final-bad \
   check-floorplan check-floorplan-bad check-routed check-routed-bad scan-check scan-check-bad early
 ci:
-	$(MAKE) -j 3 --output-sync=recurse ci-revision final-ci-revision halt-rtl-ci-bench
+	$(MAKE) -j 2 --output-sync=recurse ci-revision final-ci-revision
 	$(MAKE) final-check-routed
 	$(MAKE) clock-compare-bad
 
-# Once the base is routed, its metal-only change runs beside the base's other checks.
-CI_FIRST := vectors-check reset-check reset-check-bad bench-signoff equiv finish check-routed
 ci-revision:
-	if [ "$(BUILD)" = build/flow ]; then \
-	  $(MAKE) -j 1 $(CI_FIRST) && $(MAKE) halt-start-bad && \
-	  $(MAKE) -j 2 --output-sync=recurse ci-rest halt-ci-change; \
-	else \
-	  $(MAKE) -j 1 $(CI_CHECKS); \
-	fi
-
-ci-rest:
-	$(MAKE) -j 1 $(filter-out $(CI_FIRST),$(CI_CHECKS))
-
+	$(MAKE) -j 1 $(CI_CHECKS)
 
 # The sign-off's equivalence check alone, with a folder of its own.
 equiv-signoff: $(NETLIST) $(LAYOUT_DIR)/13_finish.odb
 	signoff run $(SIGNOFF_CONFIG) --only equiv --out $(BUILD)/signoff_equiv
 
 # FINAL REVISION
-# The final revision is the base with the patches in eco/ (the halt on frame error, then the
-# final revision's own) applied to a copy of its sources under
-# build/final, built in a folder of its own by the same stages, with the base's frozen outline,
+# The final revision is the base with the patch eco/final.patch applied to a copy of its sources
+# under build/final, built in a folder of its own by the same stages, with the base's frozen outline,
 # macro placement, pin placement, corridors and grid. make final-TARGET runs TARGET on it. The
 # copy's sources name their own paths, so that the sign-off reads them from the project's root.
 FINAL_BUILD := build/final
@@ -387,11 +355,10 @@ FINAL_SETTINGS := BUILD=$(FINAL_BUILD) RTL_DIR=$(FINAL_SRC)/rtl DESIGN_JSON=$(FI
   SIGNOFF_CONFIG=signoff/coffeeberry_final.toml PENDING_KEY=flow_final CASES_DIR=$(FINAL_SRC)/tests/cases \
   FROZEN_OUTLINE=flow/outline.tcl
 
-$(FINAL_SRC)/design.json: eco/halt.patch eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
+$(FINAL_SRC)/design.json: eco/final.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
 	rm -rf $(FINAL_SRC)
 	mkdir -p $(FINAL_SRC)
 	cp -r $(BASE_SOURCES) $(FINAL_SRC)/
-	patch -s -p1 -d $(FINAL_SRC) < eco/halt.patch
 	patch -s -p1 -d $(FINAL_SRC) < eco/final.patch
 	sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(FINAL_SRC)/\1/#g' $(FINAL_SRC)/design.json
 	sed -i -e 's#"tests/cases/"#"$(FINAL_SRC)/tests/cases/"#' $(FINAL_SRC)/tb/coffeeberry_tb.sv
@@ -407,74 +374,6 @@ build/flow/layout/pins.txt: build/flow/layout/13_finish.odb
 
 final-%: $(FINAL_SRC)/design.json
 	$(MAKE) $* $(FINAL_SETTINGS)
-
-# HALT ON FRAME ERROR
-# Release 1.3 changes the released base in metal only: the patch in eco/halt.patch gives the
-# RTL, model, bench and vectors, which are built in build/halt/src and synthesized there for the
-# equivalence check, and flow/metal_halt.tcl rewires spare cells on the routed base of
-# build/flow. make halt-TARGET runs TARGET on the changed block.
-HALT_BUILD := build/halt
-HALT_SRC := $(HALT_BUILD)/src
-HALT_SETTINGS = BUILD=$(HALT_BUILD) RTL_DIR=$(HALT_SRC)/rtl DESIGN_JSON=$(HALT_SRC)/design.json \
-  SIGNOFF_CONFIG=signoff/coffeeberry_halt.toml PENDING_KEY=flow_halt CASES_DIR=$(HALT_SRC)/tests/cases \
-  METAL_START=build/flow/layout METAL_SCRIPT=metal_halt METAL_DIGEST=eco/halt_start.sha256 \
-  METAL_START_DEF=build/flow/final/$(DESIGN_TOP).def BASE_PIN_LIST=build/flow/layout/pins.txt FROZEN_OUTLINE=flow/outline.tcl \
-  OWN_CHECKS="$(METAL_CHECKS)" CI_CHECKS="$(METAL_CI_CHECKS)"
-# The changed block has no placement stages of its own, so the placed checks do not apply. Its
-# routed check compares its pins with the base's, and its clock report its insertion. CI runs the
-# patch's vectors, reset check, bench, mutants and coverage beside the revisions' layouts, and
-# the stage with its checks once the base is routed.
-# The changed netlist is compared with the synthesized patch by the sign-off's equivalence
-# check: our own jobs pair no registers there, since the new synthesis merges the RTL's clock
-# gates otherwise than the base's did.
-METAL_CHECKS := check-routed clock-report scan-check reset-check equiv lef-pins lef-pins-bad
-METAL_BENCH_CHECKS := equiv vectors-check reset-check bench-signoff
-METAL_CI_CHECKS := finish flow-slack equiv-signoff check-routed scan-check
-
-$(HALT_SRC)/design.json: eco/halt.patch $(shell git ls-files $(BASE_SOURCES) 2>/dev/null)
-	rm -rf $(HALT_SRC)
-	mkdir -p $(HALT_SRC)
-	cp -r $(BASE_SOURCES) $(HALT_SRC)/
-	patch -s -p1 -d $(HALT_SRC) < eco/halt.patch
-	sed -i -e 's#"\(rtl\|tb\|model\|tests\)/#"$(HALT_SRC)/\1/#g' $(HALT_SRC)/design.json
-	sed -i -e 's#"tests/cases/"#"$(HALT_SRC)/tests/cases/"#' $(HALT_SRC)/tb/coffeeberry_tb.sv
-
-halt-sources: $(HALT_SRC)/design.json
-
-halt-%: $(HALT_SRC)/design.json build/flow/layout/13_finish.odb build/flow/layout/pins.txt
-	$(MAKE) $* $(HALT_SETTINGS)
-
-# In CI the base is routed and checked by then, and its remaining checks read its stage stamps
-# at the same time, so the change's run takes no prerequisite of the base.
-halt-ci-change: $(HALT_SRC)/design.json
-	$(MAKE) ci-revision $(HALT_SETTINGS)
-
-# Targets of the patched sources alone, which need no layout of the base.
-halt-rtl-%: $(HALT_SRC)/design.json
-	$(MAKE) $* $(HALT_SETTINGS)
-
-ci-bench:
-	$(MAKE) -j 1 $(METAL_BENCH_CHECKS)
-
-# The digest of the released base's routed DEF (release 1.2, commit 33ea0d6), which the change
-# must start from. Written once by this target and committed.
-halt-start-digest: build/flow/layout/13_finish.odb
-	python3 scripts/check_digest.py --write eco/halt_start.sha256 build/flow/final/$(DESIGN_TOP).def
-
-# The changed block's abstract keeps the base's pins. The check must fail on a copy of it with
-# one pin moved by a track.
-lef-pins: $(FINAL_DIR)/$(DESIGN_TOP)_slow.lib
-	python3 scripts/lef_pins.py build/flow/final/$(DESIGN_TOP).lef $(FINAL_DIR)/$(DESIGN_TOP).lef
-
-lef-pins-bad: $(FINAL_DIR)/$(DESIGN_TOP)_slow.lib
-	python3 scripts/lef_pins.py --damage $(FINAL_DIR)/$(DESIGN_TOP).lef $(BUILD)/damaged.lef
-	! python3 scripts/lef_pins.py build/flow/final/$(DESIGN_TOP).lef $(BUILD)/damaged.lef > $(BUILD)/lef_pins_bad.log
-	grep "^FAIL lef_pins" $(BUILD)/lef_pins_bad.log
-
-# The start check must refuse another DEF: the placed block's.
-halt-start-bad: build/flow/layout/8_place.odb
-	! python3 scripts/check_digest.py eco/halt_start.sha256 build/flow/layout/placed.def > $(BUILD)/start_bad.log 2>&1
-	grep "^FAIL start_digest" $(BUILD)/start_bad.log
 
 # SCAN SHIFT CHECK
 # The final netlist, whose chains were stitched again after the clock tree, and run-time copies

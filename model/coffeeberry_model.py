@@ -10,7 +10,10 @@ HEADER_BEATS = 7
 SAMPLE_BEATS = 128
 RESULT_BEATS = 256
 TILE_BEATS = 256
-ID_BASE = 0x43420100
+# ID: revision in bits 11:8, change level in bits 15:12 (1 with the halt on frame error)
+REVISION = 1
+CHANGE_LEVEL = 1
+ID_BASE = 0x43420000 | (CHANGE_LEVEL << 12) | (REVISION << 8)
 
 BACKPROJECTION = 0
 FORWARD = 1
@@ -341,15 +344,31 @@ class Slice:
         self.pairs = [None, None]
         self.known = [0, 0]  # mask of trusted bits per column word
         self.counters = {"viewsets": 0, "err_window": 0, "err_frame": 0, "err_step": 0}
+        self.halt_on_error = False  # the core's copy of CTRL.halt_on_error
+        self.halted = False
 
     def core_reset(self):
         self.pairs = [None, None]
         self.known = [0, 0]
         self.clear()
+        self.halt_on_error = False
 
     def clear(self):
         for name in self.counters:
             self.counters[name] = 0
+        self.halted = False
+
+    def take_control(self, halt_on_error):
+        """The core takes CTRL.halt_on_error with the control image. Taking 0 releases the halt."""
+        self.halt_on_error = bool(halt_on_error)
+        if not self.halt_on_error:
+            self.halted = False
+
+    def frame_error(self, count=1):
+        # The halt follows the error pulse, so a saturated ERR_FRAME still sets it.
+        self.count("err_frame", count)
+        if count and self.halt_on_error:
+            self.halted = True
 
     def count(self, name, amount=1):
         if name == "viewsets":

@@ -41,6 +41,8 @@ OP_SETTLE = 0x17
 OP_WAITOUT = 0x18
 OP_READREL = 0x19
 OP_REPEAT = 0x1A
+OP_ERROR_SWEEP = 0x1D
+OP_PAIRED = 0x1E
 
 # SET keys
 KEY_VIEW_GAP = 1        # percent of s_view beats preceded by a random gap
@@ -71,6 +73,7 @@ RESET_BOTH = 3
 FLAG_ABANDON = 1
 FLAG_FIRST_CYCLE = 2
 FLAG_ASSERT_ONLY = 4
+FLAG_FIRST_READ = 8
 
 # REGISTERS
 ID = 0x000
@@ -86,11 +89,15 @@ MAPPED = (ID, CTRL, STATUS, VIEWSETS, ERR_WINDOW, ERR_FRAME, ERR_STEP, PERF_SWIT
 
 ENABLE = 1
 CLEAR = 2
+HALT_ON_ERROR = 8
 CORE_READY = 1
 BUSY = 2
 DIRECTION_FORWARD = 4
 PENDING = 8
 TILE_BUSY = 16
+HALTED = 32
+# STATUS without the direction bit, which a core reset leaves open
+CORE_STATE = CORE_READY | BUSY | PENDING | TILE_BUSY | HALTED
 
 DATA_DEPTH = 32768
 SCRIPT_DEPTH = 8192
@@ -116,6 +123,7 @@ class Run:
         self.unsynced = 0  # view sets sent since the last wait for VIEWSETS
         self.queued_tile_frames = 0  # tile frames sent since the last drain
         self.cycles = 0  # rough clk cycles, for the watchdog
+        self.halt_bit = False  # CTRL.halt_on_error in the slave
         self.emit(OP_SET, KEY_WATCHDOG_US, 0)  # patched in finish()
 
     # SCRIPT AND DATA
@@ -186,7 +194,13 @@ class Run:
     # BUS
     def write(self, address, value, idle=0):
         self.emit(OP_WRITE, idle, address, value)
+        if address & ~3 == CTRL:
+            self.take_control(value)
         self.cycles += 9
+
+    def take_control(self, value):
+        self.halt_bit = bool(value & HALT_ON_ERROR)
+        self.slice.take_control(self.halt_bit)
 
     def read(self, address, value, mask=0xFFFFFFFF, idle=0):
         self.emit(OP_READ, idle, address, value, mask)
@@ -217,7 +231,9 @@ class Run:
             self.unsynced = 0
 
     def core_reset(self):
+        # The core takes the slave's bit with the first transfer after the release.
         self.slice.core_reset()
+        self.slice.take_control(self.halt_bit)
         self.unsynced = 0
 
     def check_counters(self):
@@ -335,6 +351,50 @@ class Run:
         self.queued_tile_frames += count
         self.slice.count("err_frame", count)
         self.cycles += count + 10
+
+    # HALT ON FRAME ERROR
+    def control(self, value):
+        """CTRL write that the core has taken on return."""
+        self.write(CTRL, value)
+        if value & CLEAR:
+            self.slice.clear()
+        self.settle()
+
+    def status(self, forward_last, pending=False):
+        value = CORE_READY | (HALTED if self.slice.halted else 0) | (PENDING if pending else 0)
+        return value | (DIRECTION_FORWARD if forward_last else 0)
+
+    def quiet(self, cycles):
+        self.emit(OP_QUIET, cycles)
+        self.cycles += cycles
+
+    def check_halted(self, forward_last, quiet=1600):
+        """A set waits in the shadow table behind the halt: no result leaves, VIEWSETS stands."""
+        if not self.slice.halted:
+            raise ValueError(f"{self.name}: the model holds no halt here")
+        self.quiet(quiet)
+        self.poll(STATUS, self.status(forward_last, pending=True), timeout=400)
+        self.read(VIEWSETS, self.slice.counters["viewsets"])
+        self.read(ERR_FRAME, self.slice.counters["err_frame"])
+
+    def read_either(self, address, first, second, mask=0):
+        self.emit(OP_READ2, mask, address, first, second)
+        self.cycles += 9
+
+    def read_paired(self, address, when_zero, otherwise, mask=0):
+        """Expects when_zero if the value kept by the last read_either was zero, else otherwise."""
+        self.emit(OP_PAIRED, mask, address, when_zero, otherwise)
+        self.cycles += 9
+
+    def fabric_release(self):
+        """After hresetn the core takes the slave's reset bit with the first transfer."""
+        self.halt_bit = False
+        self.slice.take_control(False)
+
+    def error_sweep(self, offset_ps, frame, value):
+        self.emit(OP_ERROR_SWEEP, offset_ps, frame, value)
+        self.tile_frames += 1
+        self.cycles += 40
 
     def finish(self):
         self.drain(60000)
@@ -525,7 +585,7 @@ def run_backpressure(lanes):
 def bad_tile_frames(run, count, operation=2):
     for index in range(count):
         run.send_tile([tile_command(operation + (index & 1), index & 1, run.junk_bits(253))])
-        run.slice.count("err_frame")
+        run.slice.frame_error()
 
 
 # RUN 3: CORE RESET ALONE
@@ -587,6 +647,7 @@ def run_core_reset(lanes):
     run.forward(realistic_header(FORWARD, 7, lanes))
     run.drain(30000)
     run.check_counters()
+    halt_core_reset(run, lanes)
     run.finish()
     return run
 
@@ -647,6 +708,7 @@ def run_fabric_reset(lanes):
     run.forward(realistic_header(FORWARD, 4, lanes))
     run.drain(30000)
     run.check_counters()
+    halt_fabric_reset(run, lanes)
     run.finish()
     return run
 
@@ -709,6 +771,7 @@ def run_reset_sweep(lanes):
     run.unload(0)
     run.drain(30000)
     run.check_counters()
+    halt_both_resets(run, lanes)
     run.finish()
     return run
 
@@ -989,12 +1052,13 @@ def run_registers(lanes):
     run.read(ID, ID_BASE | lanes)
     run.read(ID | 3, ID_BASE | lanes)
     run.write(CTRL, 0xFFFFFFFC)
-    run.read(CTRL, 0)
+    run.read(CTRL, HALT_ON_ERROR)
     run.write(CTRL, 0xFFFFFFFF)
     run.slice.clear()
-    run.read(CTRL, ENABLE)
+    run.read(CTRL, ENABLE | HALT_ON_ERROR)
     run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, 0, 0)
     run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, ENABLE, ENABLE)
+    run.take_control(ENABLE)
     run.emit(OP_AHBX, AHBX_NOT_READY, CTRL, 0)
     run.emit(OP_AHBX, AHBX_IDLE, CTRL, 0)
     run.emit(OP_AHBX, AHBX_BUSY, CTRL, 0)
@@ -1082,6 +1146,7 @@ def run_registers(lanes):
     run.settle()
     run.read(PERF_VIEWSET, 0xFFFF)
     run.check_counters()
+    halt_registers(run, lanes)
     run.finish()
     return run
 
@@ -1147,6 +1212,7 @@ def run_conflicts(lanes):
     run.unload(1)
     run.drain(30000)
     run.check_counters()
+    halt_conflicts(run, lanes)
     run.finish()
     return run
 
@@ -1238,8 +1304,404 @@ def run_errors(lanes):
     run.forward(triple_header(lanes))
     bad_tile_frames(run, 1)
     run.check_counters()
+    halt_errors(run, lanes)
     run.finish()
     return run
+
+
+# HALT ON FRAME ERROR
+# Offsets of the error sweeps. The first frame is counted long before the write can reach the
+# core and the last long after it must have, and the steps between cross the window.
+SWEEP_OFFSETS = [0] + [16000 + 700 * step + 13 * (step % 7) for step in range(24)] + [40000]
+
+
+def sweep_outcomes(offset, before, after):
+    if offset == SWEEP_OFFSETS[0]:
+        return before, before
+    if offset == SWEEP_OFFSETS[-1]:
+        return after, after
+    return before, after
+
+
+def hold_and_release(run, lanes, view, release, forward_last=True):
+    """A forward set sent behind the halt must wait; release is the CTRL value that frees it."""
+    # Send the probe only after the tile error is counted, or its set could start first.
+    run.drain(20000, 64)
+    header = realistic_header(FORWARD, view, lanes)
+    run.forward(header, apply=False)
+    run.check_halted(forward_last)
+    run.control(release)
+    run.expect_forward(header)
+    run.cycles += 1100
+    run.drain(30000)
+
+
+def halt_registers(run, lanes):
+    run.phase(6)
+    run.read(ID, ID_BASE | lanes)
+    run.write(CTRL, HALT_ON_ERROR)
+    run.read(CTRL, HALT_ON_ERROR)
+    run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, 0xFFFFFFFD, ENABLE | HALT_ON_ERROR)
+    run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, 0x0000000C, HALT_ON_ERROR)
+    run.emit(OP_AHBX, AHBX_WRITE_READ, CTRL, 0xFFFFFFF5, ENABLE)
+    run.take_control(ENABLE)
+    for kind in (AHBX_NOT_READY, AHBX_IDLE, AHBX_BUSY, AHBX_UNSELECTED):
+        run.emit(OP_AHBX, kind, CTRL, ENABLE | HALT_ON_ERROR)
+    run.read(CTRL, ENABLE)
+
+    # refused writes stay out of the core
+    run.settle()
+    bad_tile_frames(run, 1)
+    run.drain()
+    run.settle()
+    run.read(STATUS, run.status(True))
+
+    # earlier errors leave no halt
+    run.write(CTRL | 2, ENABLE | HALT_ON_ERROR)
+    run.read(CTRL | 1, ENABLE | HALT_ON_ERROR)
+    run.settle()
+    run.read(STATUS, run.status(True))
+    bad_tile_frames(run, 1)
+    run.drain()
+    run.settle()
+    run.read(STATUS, run.status(True))
+    hold_and_release(run, lanes, 6, ENABLE)
+    run.settle()
+    run.read(STATUS, run.status(True))
+    run.check_counters()
+
+
+def halt_errors(run, lanes):
+    # short backprojection frame behind a running set
+    run.phase(6)
+    run.control(ENABLE | HALT_ON_ERROR)
+    kept = random_samples(run.rng)
+    for view in range(2):
+        run.backprojection(realistic_header(BACKPROJECTION, 10 + view, lanes), kept)
+    run.sync()
+    run.backprojection(realistic_header(BACKPROJECTION, 12, lanes), random_samples(run.rng))
+    short = random_samples(run.rng)
+    short[2] = kept[2]
+    short[3] = kept[3]
+    damaged = realistic_header(BACKPROJECTION, 13, lanes)
+    run.send_view(run.view_beats(damaged, short)[:HEADER_BEATS + 96])
+    run.slice.frame_error()
+    following = realistic_header(BACKPROJECTION, 14, lanes)
+    following_samples = random_samples(run.rng)
+    run.send_view(run.view_beats(following, following_samples))
+    run.unsynced += 2
+    run.cycles += 1100
+    run.poll(VIEWSETS, run.slice.counters["viewsets"], 0xFFFF, 4000)
+    run.check_halted(False)
+
+    # unload while halted
+    run.unload(0, sync=False)
+    run.emit(OP_WAITOUT, 20000, 1, 0)
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.slice.backproject(damaged, short)
+    run.slice.backproject(following, following_samples)
+    run.cycles += 2200
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+
+    # forward frame without tlast
+    run.phase(7)
+    run.forward(realistic_header(FORWARD, 15, lanes))
+    damaged = realistic_header(FORWARD, 16, lanes)
+    run.send_view(run.view_beats(damaged), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(2)])
+    run.slice.frame_error()
+    following = realistic_header(FORWARD, 17, lanes)
+    run.forward(following, apply=False)
+    run.unsynced += 1
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.check_halted(True)
+    loaded = run.load(1, random_tile(run.rng), sync=False)
+    run.emit(OP_RATE, 1, loaded, 257 + 4)
+    run.unload(1, sync=False)
+    run.emit(OP_WAITOUT, 20000, 1, 0)
+    run.control(ENABLE)
+    run.expect_forward(damaged)
+    run.expect_forward(following)
+    run.cycles += 2200
+    run.drain(30000)
+    run.check_counters()
+
+    # tlast on the control and a header beat
+    run.phase(8)
+    run.control(ENABLE | HALT_ON_ERROR)
+    for beats, release in ((1, ENABLE), (5, ENABLE | HALT_ON_ERROR | CLEAR)):
+        header = realistic_header(FORWARD, 17 + beats, lanes)
+        run.send_view(run.view_beats(header)[:beats])
+        run.slice.frame_error()
+        run.check_halted(True)
+        run.control(release)
+        # The coefficients that never came leave the bins and the geometry counters open.
+        run.expect_view([0] * RESULT_BEATS, 0)
+        run.slice.count("viewsets")
+        run.unsynced += 1
+        run.cycles += 1100
+        run.sync()
+        run.read(ERR_FRAME, run.slice.counters["err_frame"])
+        run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+
+    # s_tile length and command errors
+    run.phase(9)
+    run.load(1, random_tile(run.rng), received=101, tlast_at=101)
+    run.slice.frame_error()
+    hold_and_release(run, lanes, 30, ENABLE | HALT_ON_ERROR | CLEAR)
+    run.load(1, random_tile(run.rng), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(4)])
+    run.slice.frame_error()
+    hold_and_release(run, lanes, 31, ENABLE)
+    run.control(ENABLE | HALT_ON_ERROR)
+    bad_tile_frames(run, 1)
+    hold_and_release(run, lanes, 32, ENABLE | HALT_ON_ERROR | CLEAR)
+    run.send_tile([tile_command(3, 0, run.junk_bits(253)), run.rng.getrandbits(256), run.rng.getrandbits(256)])
+    run.slice.frame_error()
+    hold_and_release(run, lanes, 33, ENABLE)
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.unload(1, trailing=[run.rng.getrandbits(256)])
+    run.slice.frame_error()
+    hold_and_release(run, lanes, 34, ENABLE | HALT_ON_ERROR | CLEAR)
+    run.check_counters()
+
+    # saturated ERR_FRAME
+    run.phase(10)
+    run.control(ENABLE)
+    run.repeat_bad_tile_frames(0x10000)
+    run.drain()
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.read(ERR_FRAME, 0xFFFF)
+    run.read(STATUS, run.status(True))
+    bad_tile_frames(run, 1)
+    hold_and_release(run, lanes, 35, ENABLE)
+    run.check_counters()
+
+
+def halt_conflicts(run, lanes):
+    # s_tile error during a set
+    run.phase(7)
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.forward(realistic_header(FORWARD, 11, lanes))
+    waiting = realistic_header(FORWARD, 12, lanes)
+    second = run.forward(waiting, apply=False)
+    run.emit(OP_WAITBEAT, 0, second, 16)
+    bad_tile_frames(run, 1)
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.check_halted(True)
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.expect_forward(waiting)
+    run.cycles += 1100
+    run.drain(30000)
+    run.check_counters()
+
+    # error while enable is 0
+    run.phase(8)
+    run.control(HALT_ON_ERROR)
+    header = realistic_header(FORWARD, 13, lanes)
+    run.forward(header, apply=False)
+    run.wait(200)
+    run.poll(STATUS, run.status(True, pending=True), timeout=400)
+    bad_tile_frames(run, 1)
+    run.drain()
+    run.settle()
+    run.read(STATUS, run.status(True, pending=True))
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.check_halted(True)
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.expect_forward(header)
+    run.cycles += 1100
+    run.drain(30000)
+    run.check_counters()
+
+    # Error against a clear. An error counted before the clear acts is cleared with its halt,
+    # and one counted in the clear's cycle or later stays in ERR_FRAME and halts.
+    run.phase(9)
+    idle = CORE_READY | DIRECTION_FORWARD
+    reserved = run.store([tile_command(2, 0)], [1])
+    for offset in SWEEP_OFFSETS:
+        run.error_sweep(offset, reserved, ENABLE | HALT_ON_ERROR | CLEAR)
+        run.settle()
+        run.read_either(ERR_FRAME, *sweep_outcomes(offset, 0, 1))
+        run.read_paired(STATUS, idle, idle | HALTED)
+        run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+        run.read(STATUS, idle)
+
+    # Error against the take of halt_on_error = 1. Only an error after the take halts, and the
+    # next one halts in any case.
+    run.phase(10)
+    run.control(ENABLE | CLEAR)
+    for offset in SWEEP_OFFSETS:
+        run.error_sweep(offset, reserved, ENABLE | HALT_ON_ERROR)
+        run.take_control(ENABLE | HALT_ON_ERROR)
+        run.slice.count("err_frame")
+        run.settle()
+        run.read(ERR_FRAME, 1)
+        run.read_either(STATUS, *sweep_outcomes(offset, idle, idle | HALTED))
+        bad_tile_frames(run, 1)
+        run.drain()
+        run.settle()
+        run.read(STATUS, idle | HALTED)
+        run.control(ENABLE | CLEAR)
+
+    # error against the take of 0
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    for offset in SWEEP_OFFSETS:
+        run.error_sweep(offset, reserved, ENABLE)
+        run.take_control(ENABLE)
+        run.slice.count("err_frame")
+        run.settle()
+        run.read(ERR_FRAME, 1)
+        run.read(STATUS, idle)
+        run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.forward(realistic_header(FORWARD, 14, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.control(ENABLE)
+
+
+def halt_core_reset(run, lanes):
+    # rst_n alone while halted
+    run.phase(6)
+    run.load(1, random_tile(run.rng))
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.forward(realistic_header(FORWARD, 8, lanes))
+    damaged = realistic_header(FORWARD, 9, lanes)
+    run.send_view(run.view_beats(damaged), tlast_at=-1, trailing=[run.rng.getrandbits(256)])
+    run.slice.frame_error()
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.check_halted(True, quiet=1200)
+    run.forward(realistic_header(FORWARD, 10, lanes), apply=False)
+    run.wait(100)
+    run.emit(OP_RESET, RESET_CORE, 0, FLAG_ABANDON | FLAG_ASSERT_ONLY)
+    run.core_reset()
+    # That frame waited at its first beat behind the held header, so the bench drops it uncounted
+    # and later frame numbers would otherwise run one ahead.
+    run.view_frames -= 1
+    run.read(CTRL, ENABLE | HALT_ON_ERROR)
+    run.emit(OP_RELEASE, RESET_CORE, 0, FLAG_FIRST_READ | (STATUS << 16), PENDING | HALTED | DIRECTION_FORWARD)
+    run.poll(STATUS, CORE_READY, CORE_STATE)
+    run.quiet(1600)
+    run.read(VIEWSETS, 0)
+    run.read(ERR_FRAME, 0)
+
+    # halt_on_error back with the image
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 11, lanes))
+    run.sync()
+    bad_tile_frames(run, 1)
+    hold_and_release(run, lanes, 12, ENABLE | HALT_ON_ERROR | CLEAR)
+    run.check_counters()
+
+    # An error queued during rst_n is counted just after the release, before or after the first
+    # transfer brings the copy back, so it may or may not halt.
+    run.phase(7)
+    run.emit(OP_RESET, RESET_CORE, 0, FLAG_ASSERT_ONLY)
+    run.core_reset()
+    run.send_tile([tile_command(2, 0, run.junk_bits(253))])
+    run.slice.count("err_frame")
+    run.emit(OP_RELEASE, RESET_CORE, 0, FLAG_FIRST_READ, ENABLE | HALT_ON_ERROR)
+    run.drain()
+    run.settle()
+    run.read(ERR_FRAME, 1)
+    run.read_either(STATUS, CORE_READY, CORE_READY | HALTED, CORE_STATE)
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.read(STATUS, CORE_READY, CORE_STATE)
+    run.load(0, random_tile(run.rng))
+    run.forward(realistic_header(FORWARD, 13, lanes))
+    run.drain(30000)
+    run.check_counters()
+    run.control(ENABLE)
+
+
+def halt_fabric_reset(run, lanes):
+    # hresetn alone while halted
+    run.phase(5)
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.forward(realistic_header(FORWARD, 5, lanes))
+    damaged = realistic_header(FORWARD, 6, lanes)
+    run.send_view(run.view_beats(damaged), tlast_at=-1, trailing=[run.rng.getrandbits(256)])
+    run.slice.frame_error()
+    run.unsynced += 1
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.check_halted(True, quiet=1200)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_ASSERT_ONLY)
+    run.read(CTRL, 0)
+    run.emit(OP_RELEASE, RESET_FABRIC, 0, FLAG_FIRST_READ | (STATUS << 16), 0)
+    run.fabric_release()
+    run.read(CTRL, 0)
+    run.settle()
+    run.read(STATUS, run.status(True, pending=True))
+    run.quiet(1600)
+    run.read(VIEWSETS, run.slice.counters["viewsets"])
+    run.read(ERR_FRAME, run.slice.counters["err_frame"])
+    run.write(CTRL, ENABLE)
+    run.expect_forward(damaged)
+    run.cycles += 1100
+    run.drain(30000)
+    run.check_counters()
+
+    # An error during hresetn halts, since the core keeps its copy, and the first transfer after
+    # the release frees the halt but brings enable = 0.
+    run.phase(6)
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_ASSERT_ONLY)
+    bad_tile_frames(run, 1)
+    run.drain()
+    header = realistic_header(FORWARD, 7, lanes)
+    run.forward(header, apply=False)
+    run.quiet(1600)
+    run.emit(OP_RELEASE, RESET_FABRIC, 0, FLAG_FIRST_READ, 0)
+    run.fabric_release()
+    run.settle()
+    run.read(STATUS, run.status(True, pending=True))
+    run.quiet(1200)
+    run.read(VIEWSETS, run.slice.counters["viewsets"])
+    run.read(ERR_FRAME, run.slice.counters["err_frame"])
+    run.write(CTRL, ENABLE)
+    run.expect_forward(header)
+    run.cycles += 1100
+    run.drain(30000)
+    run.check_counters()
+
+    # first-cycle write after hresetn
+    run.phase(7)
+    run.emit(OP_RESET, RESET_FABRIC, 0, FLAG_FIRST_CYCLE, ENABLE | HALT_ON_ERROR)
+    run.take_control(ENABLE | HALT_ON_ERROR)
+    run.settle()
+    run.read(CTRL, ENABLE | HALT_ON_ERROR)
+    run.read(STATUS, run.status(True))
+    bad_tile_frames(run, 1)
+    hold_and_release(run, lanes, 8, ENABLE | HALT_ON_ERROR | CLEAR)
+    run.check_counters()
+    run.control(ENABLE)
+
+
+def halt_both_resets(run, lanes):
+    # both resets while halted
+    run.phase(4)
+    run.control(ENABLE | HALT_ON_ERROR)
+    bad_tile_frames(run, 1)
+    run.drain()
+    run.forward(realistic_header(FORWARD, 4, lanes), apply=False)
+    run.check_halted(False)
+    run.emit(OP_RESET, RESET_BOTH, 0, FLAG_ABANDON | FLAG_FIRST_READ | (STATUS << 16), 0)
+    run.halt_bit = False
+    run.core_reset()
+    run.read(CTRL, 0)
+    run.poll(STATUS, CORE_READY, CORE_STATE)
+    run.quiet(600)
+    run.write(CTRL, ENABLE)
+    run.load(0, random_tile(run.rng))
+    bad_tile_frames(run, 1)
+    run.forward(realistic_header(FORWARD, 5, lanes))
+    run.drain(30000)
+    run.check_counters()
+
+    run.control(ENABLE | HALT_ON_ERROR)
+    bad_tile_frames(run, 1)
+    hold_and_release(run, lanes, 6, ENABLE)
+    run.check_counters()
 
 
 RUNS = [run_workload, run_backpressure, run_core_reset, run_fabric_reset, run_reset_sweep, run_forward_steps,

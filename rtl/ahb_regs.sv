@@ -31,7 +31,7 @@ module ahb_regs
   localparam logic [9:0] WORD_CTRL = 10'd1;
   localparam logic [9:0] WORD_STATUS = 10'd2;
   localparam logic [9:0] WORD_LAST = 10'd9;   // reserved status word 7
-  localparam logic [31:0] ID_VALUE = {8'h43, 8'h42, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {8'h43, 8'h42, 8'h11, 8'(LANES)};
 
   logic        ack_sync;
   logic        core_alive_sync;
@@ -39,6 +39,9 @@ module ahb_regs
   logic        ctrl_write;      // data phase of a CTRL write
   logic        enable;
   logic        enable_next;
+  logic        halt_on_error;
+  logic        halt_next;
+  logic        halt_held;
   logic        clear_pending;
   logic        clear_send;
   logic        clear_toggle;
@@ -90,9 +93,18 @@ module ahb_regs
     end
   end
 
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      halt_on_error <= 1'b0;
+    end else if (ctrl_write) begin
+      halt_on_error <= ahb_hwdata[3];
+    end
+  end
+
   // READ DATA
   // A read in the data phase of a CTRL write returns the value being written.
   assign enable_next = ctrl_write ? ahb_hwdata[0] : enable;
+  assign halt_next = ctrl_write ? ahb_hwdata[3] : halt_on_error;
   assign status_slot = 3'(ahb_haddr[5:2] - 4'd2);
 
   always_comb begin
@@ -100,7 +112,7 @@ module ahb_regs
     if (ahb_haddr[11:2] == WORD_ID) begin
       read_word = ID_VALUE;
     end else if (ahb_haddr[11:2] == WORD_CTRL) begin
-      read_word = {31'd0, enable_next};
+      read_word = {28'd0, halt_next, 2'd0, enable_next};
     end else if (ahb_haddr[11:2] == WORD_STATUS) begin
       read_word = {status_copy[0][31:1], fresh};
     end else if (ahb_haddr[11:2] <= WORD_LAST) begin
@@ -160,7 +172,13 @@ module ahb_regs
     end
   end
 
-  assign ctrl_image = {30'd0, ctrl_held};
+  always_ff @(posedge hclk) begin
+    if (hresetn & start) begin
+      halt_held <= halt_on_error;
+    end
+  end
+
+  assign ctrl_image = {28'd0, halt_held, 1'b0, ctrl_held};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

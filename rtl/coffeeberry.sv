@@ -58,6 +58,7 @@ module coffeeberry
   logic [255:0] status_live;
   logic         enable;
   logic         clear_pulse;
+  logic         halted;
 
   // streams between skid buffers and units
   logic         view_slice_ready;
@@ -192,17 +193,20 @@ module coffeeberry
   );
 
   core_regs u_core_regs (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .req          (handshake_req),
-    .ctrl_image   (ctrl_image),
-    .h_alive      (h_alive),
-    .ack          (handshake_ack),
-    .core_alive   (core_alive),
-    .status_image (status_image),
-    .enable       (enable),
-    .clear_pulse  (clear_pulse),
-    .status_live  (status_live)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .req              (handshake_req),
+    .ctrl_image       (ctrl_image),
+    .h_alive          (h_alive),
+    .ack              (handshake_ack),
+    .core_alive       (core_alive),
+    .status_image     (status_image),
+    .enable           (enable),
+    .clear_pulse      (clear_pulse),
+    .view_frame_error (view_frame_error),
+    .tile_frame_error (tile_frame_error),
+    .halted           (halted),
+    .status_live      (status_live)
   );
 
   // STREAM PORTS
@@ -287,7 +291,7 @@ module coffeeberry
   sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .enable            (enable),
+    .enable            (enable & !halted),
     .frame_start       (frame_start),
     .frame_forward     (frame_forward),
     .frame_passes_log2 (frame_passes_log2),
@@ -395,6 +399,7 @@ module coffeeberry
     .status_forward   (status_forward),
     .status_pending   (status_pending),
     .status_tile_busy (tile_busy),
+    .status_halted    (halted),
     .status_live      (status_live)
   );
 

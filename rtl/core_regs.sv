@@ -12,6 +12,9 @@ module core_regs (
 
   output logic         enable,
   output logic         clear_pulse,
+  input  logic         view_frame_error,
+  input  logic         tile_frame_error,
+  output logic         halted,
   input  logic [255:0] status_live
 );
 
@@ -21,6 +24,7 @@ module core_regs (
   logic take;
   logic image_held;   // an image has arrived since the handshake restarted
   logic clear_seen;
+  logic halt_on_error;
 
   // SYNCHRONISERS
   sync_bit u_req_sync (
@@ -76,6 +80,23 @@ module core_regs (
       image_held <= core_alive & (image_held | take);
       clear_pulse <= take & image_held & (ctrl_image[1] ^ clear_seen);
     end
+  end
+
+  // HALT ON FRAME ERROR
+  // A frame error is judged by the copy held before the cycle, and a clear keeps the
+  // errors of its own cycle, as the error counters do.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      halt_on_error <= 1'b0;
+    end else if (take) begin
+      halt_on_error <= ctrl_image[3];
+    end
+  end
+
+  // The halt needs no reset of its own: rst_n clears halt_on_error at its first edge and the
+  // halt at the next.
+  always_ff @(posedge clk) begin
+    halted <= halt_on_error & (view_frame_error | tile_frame_error | (halted & !clear_pulse));
   end
 
   // STATUS

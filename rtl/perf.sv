@@ -19,6 +19,7 @@ module perf (
   input  logic status_forward,
   input  logic status_pending,
   input  logic status_tile_busy,
+  input  logic status_halted,
   output logic [255:0] status_live
 );
 
@@ -133,6 +134,7 @@ module perf (
     status_live[2] = status_forward;
     status_live[3] = status_pending;
     status_live[4] = status_tile_busy;
+    status_live[5] = status_halted;
     status_live[32 +: 16] = viewsets;
     status_live[64 +: 16] = error_window;
     status_live[96 +: 16] = error_frame;

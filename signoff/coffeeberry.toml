@@ -89,8 +89,8 @@ reason = "the slave has zero wait states and always answers OKAY"
 [[allow]]
 what = "unread_input"
 names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
-         "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every access is a 32-bit word access whatever its size, burst and protection, SEQ and NONSEQ are taken alike, and only CTRL bits 1:0 are writable"
+         "ahb_hwdata[2]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a 32-bit word access whatever its size, burst and protection, SEQ and NONSEQ are taken alike, and only CTRL bits 1:0 and 3 are writable"
 
 # CROSSINGS
 [[crossing]]
@@ -112,8 +112,8 @@ reason = "each domain's alive flag, through a two-flop synchroniser; it never ac
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.ctrl_held"]
-reason = "the control image is held from a req toggle until its acknowledge and taken on the synchronised toggle"
+from = ["u_ahb_regs.ctrl_held", "u_ahb_regs.halt_held"]
+reason = "the control image, halt_on_error included, is held from a req toggle until its acknowledge and taken on the synchronised toggle"
 
 [[crossing]]
 scheme = "qualified"

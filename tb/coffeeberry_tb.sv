@@ -11,12 +11,14 @@ module coffeeberry_tb;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_PERF_SWITCH = 12'h01C;
   localparam logic [11:0] ADDR_PERF_VIEWSET = 12'h020;
+  localparam logic [31:0] CTRL_WRITABLE = 32'h0000_0009;  // enable, halt_on_error
 
   localparam int CORE = 1;
   localparam int FABRIC = 2;
   localparam int FLAG_ABANDON = 1;
   localparam int FLAG_FIRST_CYCLE = 2;
   localparam int FLAG_ASSERT_ONLY = 4;
+  localparam int FLAG_FIRST_READ = 8;
 
   // CLOCKS, RESETS AND PORTS
   real period_ns = 0.666;
@@ -782,9 +784,12 @@ module coffeeberry_tb;
   endtask
 
   // The release leaves the caller just after a rising edge of hclk, so an address phase
-  // driven next is sampled by the first edge after the release.
+  // driven next is sampled by the first edge after the release. Flags bits 27:16 give the
+  // register of a first-cycle read, CTRL when zero.
   task automatic release_reset(input int domain, input int flags, input logic [31:0] value);
     logic [31:0] read_value;
+    logic [11:0] address;
+    address = flags[27:16] == 12'd0 ? ADDR_CTRL : flags[27:16];
     hclk_edge();
     if ((domain & FABRIC) != 0) begin
       hresetn = 1'b1;
@@ -801,7 +806,15 @@ module coffeeberry_tb;
       ahb_idle();
       @(negedge hclk);
       read_value = ahb_hrdata;
-      check_read(ADDR_CTRL, read_value, value & 32'h1, 32'hFFFF_FFFF);
+      check_read(ADDR_CTRL, read_value, value & CTRL_WRITABLE, 32'hFFFF_FFFF);
+      hclk_edge();
+    end else if ((flags & FLAG_FIRST_READ) != 0) begin
+      ahb_address(1'b0, address);
+      hclk_edge();
+      ahb_idle();
+      @(negedge hclk);
+      read_value = ahb_hrdata;
+      check_read(address, read_value, value, 32'hFFFF_FFFF);
       hclk_edge();
     end
   endtask
@@ -831,6 +844,24 @@ module coffeeberry_tb;
     end
     hold_reset(domain, 0);
     release_reset(domain, 0, 0);
+  endtask
+
+  // The write's address phase begins 8 hclk cycles after the start, so offset 0 puts the frame
+  // well ahead of it and 40 ns puts the frame behind the latest take of the write.
+  task automatic error_sweep(input int offset_ps, input int frame_index, input logic [31:0] value);
+    hclk_edge();
+    fork
+      begin
+        repeat (8) hclk_edge();
+        ahb_write(ADDR_CTRL, value);
+      end
+      begin
+        #(offset_ps / 1000.0);
+        st_start[st_tail % QUEUE] = frame_index;
+        st_beats[st_tail % QUEUE] = 1;
+        st_tail++;
+      end
+    join
   endtask
 
   // MEASUREMENT
@@ -941,6 +972,7 @@ module coffeeberry_tb;
     logic [31:0] c;
     logic [31:0] d;
     logic [31:0] value;
+    logic [31:0] mask;
     int limit;
     int frame;
     for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
@@ -1098,11 +1130,12 @@ module coffeeberry_tb;
         end
         8'h14: $display("phase %0d at cycle %0d", a, cycle);
         8'h15: begin
+          mask = a == 0 ? 32'hFFFF_FFFF : 32'(a);
           hclk_edge();
           ahb_read(b[11:0], value);
           checks++;
-          if (value !== c && value !== d) begin
-            fail($sformatf("register %03h read %h, expected %h or %h", b[11:0], value, c, d));
+          if (((value ^ c) & mask) !== 32'd0 && ((value ^ d) & mask) !== 32'd0) begin
+            fail($sformatf("register %03h read %h, expected %h or %h under mask %h", b[11:0], value, c, d, mask));
           end
           saved_value = value;
           if (trace) begin
@@ -1141,6 +1174,16 @@ module coffeeberry_tb;
             st_beats[st_tail % QUEUE] = int'(c);
             st_tail++;
           end
+        end
+        8'h1D: error_sweep(a, int'(b), c);
+        8'h1E: begin
+          mask = a == 0 ? 32'hFFFF_FFFF : 32'(a);
+          hclk_edge();
+          ahb_read(b[11:0], value);
+          if (trace) begin
+            $display("trace cycle %0d register %03h read %h, kept value %h", cycle, b[11:0], value, saved_value);
+          end
+          check_read(b[11:0], value, saved_value == 32'd0 ? c : d, mask);
         end
         default: begin
           fail($sformatf("unknown script operation %h at %0d", op, pc));
