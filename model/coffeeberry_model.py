@@ -169,6 +169,22 @@ def encode_result(bins):
     return beats
 
 
+def receive_samples(held, beats):
+    """Samples of a bank half after the sample beats of one frame. Each beat received replaces its
+    channel pair in its eight rows, and the rest keep what the half held (None where unknown)."""
+    if held is None:
+        samples = [[[None] * CHANNELS for _ in range(ROWS)] for _ in range(POSITIONS)]
+    else:
+        samples = [[list(row) for row in plane] for plane in held]
+    for index, word in enumerate(beats[:SAMPLE_BEATS]):
+        p, j, h = index // 32, (index % 32) // 2, index % 2
+        for k in range(8):
+            pair = word >> (32 * k)
+            samples[p][8 * h + k][2 * j] = signed(pair, 16)
+            samples[p][8 * h + k][2 * j + 1] = signed(pair >> 16, 16)
+    return samples
+
+
 def decode_result(beats):
     bins = [[[0] * CHANNELS for _ in range(ROWS)] for _ in range(POSITIONS)]
     for p in range(POSITIONS):
@@ -248,6 +264,8 @@ def backproject(work, other, header, samples, lanes):
                 s01 = samples[p][r][c + 1]
                 s10 = samples[p][r + 1][c]
                 s11 = samples[p][r + 1][c + 1]
+                if None in (s00, s01, s10, s11):
+                    raise ValueError(f"backprojection reads samples that no frame wrote (position {p}, row {r}, channel {c})")
                 d1 = s01 - s00
                 d2 = s10 - s00
                 d3 = s11 - s10 - s01 + s00
@@ -346,10 +364,14 @@ class Slice:
         self.counters = {"viewsets": 0, "err_window": 0, "err_frame": 0, "err_step": 0}
         self.halt_on_error = False  # the core's copy of CTRL.halt_on_error
         self.halted = False
+        self.halves = [None, None]  # samples held by each bank half, None where unknown
+        self.next_half = 0
 
     def core_reset(self):
         self.pairs = [None, None]
         self.known = [0, 0]
+        self.halves = [None, None]
+        self.next_half = 0
         self.clear()
         self.halt_on_error = False
 
@@ -375,6 +397,18 @@ class Slice:
             self.counters[name] = (self.counters[name] + amount) & 0xFFFF
         else:
             self.counters[name] = saturate16(self.counters[name] + amount)
+
+    def receive_view(self, beats):
+        """A view-set frame as far as it was received. Frames take the two bank halves in turn. Returns
+        the samples that a backprojection set reads, or None for forward projection, whose bins leave
+        the half without samples."""
+        half = self.next_half
+        self.next_half ^= 1
+        if not beats or (beats[0] & 1) == FORWARD:
+            self.halves[half] = None
+            return None
+        self.halves[half] = receive_samples(self.halves[half], beats[HEADER_BEATS:])
+        return self.halves[half]
 
     def load(self, pair, columns, received=TILE_BEATS):
         if received < TILE_BEATS:

@@ -43,6 +43,9 @@ OP_READREL = 0x19
 OP_REPEAT = 0x1A
 OP_ERROR_SWEEP = 0x1D
 OP_PAIRED = 0x1E
+OP_EVIEW_AFTER = 0x1F
+OP_READ_AFTER = 0x20
+OP_WAITEND = 0x21
 
 # SET keys
 KEY_VIEW_GAP = 1        # percent of s_view beats preceded by a random gap
@@ -58,6 +61,8 @@ KEY_MTILE_BURST = 10
 KEY_AHB_ATTRIBUTES = 11  # random hsize, hburst, hprot, hmastlock and idle hwdata
 KEY_WATCHDOG_US = 12
 KEY_SETTLE = 13          # hclk cycles for a status copy to become current
+KEY_OTHER_TILE = 14      # s_tile frame and s_view frame that choose the outcome of the next OP_EVIEW_AFTER
+KEY_OTHER_VIEW = 15
 
 # AHB special sequences
 AHBX_WRITE_READ = 1      # read in the data phase of a write to the same address
@@ -124,6 +129,7 @@ class Run:
         self.queued_tile_frames = 0  # tile frames sent since the last drain
         self.cycles = 0  # rough clk cycles, for the watchdog
         self.halt_bit = False  # CTRL.halt_on_error in the slave
+        self.received_samples = None  # what the set of the last view frame reads from its bank half
         self.emit(OP_SET, KEY_WATCHDOG_US, 0)  # patched in finish()
 
     # SCRIPT AND DATA
@@ -157,6 +163,8 @@ class Run:
         if trailing:
             tlasts[-1] = 1
         self.emit(OP_SVIEW, len(words), self.store(words, tlasts, gaps))
+        # Beats after the last one are discarded when tlast is missing.
+        self.received_samples = self.slice.receive_view(list(beats[:tlast_at + 1]) if tlast_at >= 0 else list(beats))
         self.view_frames += 1
         self.cycles += len(words)
         return self.view_frames
@@ -302,7 +310,7 @@ class Run:
         ordinal = self.send_view(self.view_beats(header, samples), gaps=gaps)
         self.unsynced += 1
         if apply:
-            self.slice.backproject(header, samples)
+            self.slice.backproject(header, self.received_samples)
         self.cycles += 1100
         return ordinal
 
@@ -336,13 +344,17 @@ class Run:
         mask = self.mask_index(MASK256 if result.valid else 0)
         for _ in range(count):
             self.emit(OP_SVIEW, len(beats), frame)
+            self.slice.receive_view(beats)
             self.emit(OP_EVIEW, RESULT_BEATS, expected, mask)
-            self.slice.count("err_window", result.err_window)
-            self.slice.count("err_step", result.err_step)
-            self.slice.count("viewsets")
+            self.count_forward(result)
             self.view_frames += 1
             self.unsynced += 1
             self.cycles += 1100
+
+    def count_forward(self, result):
+        self.slice.count("err_window", result.err_window)
+        self.slice.count("err_step", result.err_step)
+        self.slice.count("viewsets")
 
     def repeat_bad_tile_frames(self, count):
         index = self.store([tile_command(2, 1, self.junk_bits(253))], [1])
@@ -390,6 +402,29 @@ class Run:
         """After hresetn the core takes the slave's reset bit with the first transfer."""
         self.halt_bit = False
         self.slice.take_control(False)
+
+    # S_TILE ORDER
+    def read_after_tile(self, frame, address, before, after, mask=0, last=False):
+        """Reads address, expecting before while the beat of s_tile frame `frame` that shows its error
+        (its command beat, or its last beat) has not been taken, and after once it has."""
+        self.emit(OP_READ_AFTER, frame | ((1 << 23) if last else 0), address | (mask << 16), before, after)
+        self.cycles += 9
+
+    def wait_end(self, stream, frame):
+        self.emit(OP_WAITEND, stream, frame)
+
+    def expect_forward_after(self, header, tile_frame, view_frame, before, after):
+        """The set of s_view frame view_frame projects the tile before the load of s_tile frame
+        tile_frame, or the tile after it when that command beat was taken before the frame ended."""
+        result, other = (forward(columns, header, self.lanes) for columns in (before, after))
+        if result.doubtful or other.doubtful or not result.valid:
+            raise ValueError(f"{self.name}: forward case depends on an open question")
+        self.count_forward(result)
+        index = self.store(encode_result(result.bins), [0] * (RESULT_BEATS - 1) + [1])
+        other_index = self.store(encode_result(other.bins), [0] * (RESULT_BEATS - 1) + [1])
+        self.set(KEY_OTHER_TILE, tile_frame)
+        self.set(KEY_OTHER_VIEW, view_frame)
+        self.emit(OP_EVIEW_AFTER, RESULT_BEATS, index, self.mask_index(MASK256), other_index)
 
     def error_sweep(self, offset_ps, frame, value):
         self.emit(OP_ERROR_SWEEP, offset_ps, frame, value)
@@ -1213,6 +1248,7 @@ def run_conflicts(lanes):
     run.drain(30000)
     run.check_counters()
     halt_conflicts(run, lanes)
+    tile_order(run, lanes)
     run.finish()
     return run
 
@@ -1246,14 +1282,10 @@ def run_errors(lanes):
     kept = random_samples(run.rng)
     for view in range(2):
         run.backprojection(realistic_header(BACKPROJECTION, view, lanes), kept)
-    short = random_samples(run.rng)
-    short[2] = kept[2]
-    short[3] = kept[3]
     header = realistic_header(BACKPROJECTION, 2, lanes)
-    beats = run.view_beats(header, short)
-    run.send_view(beats[:HEADER_BEATS + 96])
+    run.send_view(run.view_beats(header, random_samples(run.rng))[:HEADER_BEATS + 96])
     run.slice.count("err_frame")
-    run.slice.backproject(header, short)
+    run.slice.backproject(header, run.received_samples)
     header = realistic_header(BACKPROJECTION, 3, lanes)
     samples = random_samples(run.rng)
     run.send_view(run.view_beats(header, samples), tlast_at=-1, trailing=[run.rng.getrandbits(256) for _ in range(3)])
@@ -1305,6 +1337,7 @@ def run_errors(lanes):
     bad_tile_frames(run, 1)
     run.check_counters()
     halt_errors(run, lanes)
+    cut_frames(run, lanes)
     run.finish()
     return run
 
@@ -1380,11 +1413,9 @@ def halt_errors(run, lanes):
         run.backprojection(realistic_header(BACKPROJECTION, 10 + view, lanes), kept)
     run.sync()
     run.backprojection(realistic_header(BACKPROJECTION, 12, lanes), random_samples(run.rng))
-    short = random_samples(run.rng)
-    short[2] = kept[2]
-    short[3] = kept[3]
     damaged = realistic_header(BACKPROJECTION, 13, lanes)
-    run.send_view(run.view_beats(damaged, short)[:HEADER_BEATS + 96])
+    run.send_view(run.view_beats(damaged, random_samples(run.rng))[:HEADER_BEATS + 96])
+    short = run.received_samples
     run.slice.frame_error()
     following = realistic_header(BACKPROJECTION, 14, lanes)
     following_samples = random_samples(run.rng)
@@ -1701,6 +1732,175 @@ def halt_both_resets(run, lanes):
     run.control(ENABLE | HALT_ON_ERROR)
     bad_tile_frames(run, 1)
     hold_and_release(run, lanes, 6, ENABLE)
+    run.check_counters()
+
+
+# S_TILE ORDER
+def reserved_frame(run, pair=0, operation=2):
+    return run.send_tile([tile_command(operation, pair, run.junk_bits(253))])
+
+
+def tile_order(run, lanes):
+    run.phase(20)
+    run.load(0, random_tile(run.rng))
+    run.load(1, random_tile(run.rng))
+    run.drain()
+
+    # second command while an unload waits for m_tile
+    run.phase(21)
+    for second in ("unload", "load", "reserved"):
+        run.set(KEY_MTILE_MODE, 2)
+        run.unload(0)
+        if second == "unload":
+            run.unload(1, sync=False)
+        elif second == "load":
+            run.load(1, random_tile(run.rng), sync=False)
+        else:
+            errors = run.slice.counters["err_frame"]
+            reserved = reserved_frame(run, 1)
+            run.wait(300)
+            run.read_after_tile(reserved, ERR_FRAME, errors, errors + 1)
+            run.slice.count("err_frame")
+        run.wait(300)
+        run.set(KEY_MTILE_MODE, 0)
+        run.drain()
+    run.check_counters()
+
+    # Load queued behind an unload, then a forward frame on the loaded pair. The set projects the
+    # loaded tile only if the command beat was taken before its frame ended.
+    run.phase(22)
+    run.set(KEY_MTILE_MODE, 2)
+    run.unload(0)
+    header = realistic_header(FORWARD, 1, lanes, work_pair=1)
+    view = run.forward(header, gaps=[70] + [0] * (HEADER_BEATS - 1), apply=False)
+    fresh = random_tile(run.rng)
+    old = list(run.slice.pairs[1])
+    loaded = run.load(1, fresh, gaps=[40] + [0] * COLUMNS, sync=False)
+    run.expect_forward_after(header, loaded, view, old, fresh)
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.set(KEY_MTILE_MODE, 0)
+    run.drain()
+    run.unload(1)
+    run.drain()
+    run.check_counters()
+
+    # An unload waits for a forward set and holds a backprojection set, and a reserved command and
+    # a load queue behind it. The gap puts the load's command beat well after the backprojection
+    # set starts.
+    run.phase(23)
+    run.forward(realistic_header(FORWARD, 2, lanes, work_pair=1))
+    waiting = realistic_header(BACKPROJECTION, 3, lanes, work_pair=0)
+    run.backprojection(waiting, random_samples(run.rng), apply=False)
+    samples = run.received_samples
+    run.wait(300)
+    run.unload(1, sync=False)
+    reserved_frame(run, 0)
+    run.slice.count("err_frame")
+    run.slice.backproject(waiting, samples)
+    run.load(0, random_tile(run.rng), gaps=[60] + [0] * COLUMNS, sync=False)
+    run.drain(30000)
+    run.unload(0)
+    run.unload(1)
+    run.drain()
+    run.check_counters()
+
+    # reserved command behind an unload with the halt on
+    run.phase(24)
+    run.control(ENABLE | HALT_ON_ERROR)
+    run.set(KEY_MTILE_MODE, 2)
+    run.forward(realistic_header(FORWARD, 4, lanes, work_pair=1))
+    run.unload(0, sync=False)
+    errors = run.slice.counters["err_frame"]
+    reserved = reserved_frame(run, 1, 3)
+    run.emit(OP_WAITOUT, 20000, 0, 0)
+    run.read_after_tile(reserved, ERR_FRAME, errors, errors + 1)
+    run.read_after_tile(reserved, STATUS, 0, HALTED, HALTED)
+    run.set(KEY_MTILE_MODE, 0)
+    run.emit(OP_WAITBEAT, 1, reserved)
+    run.settle()
+    run.read_after_tile(reserved, ERR_FRAME, errors, errors + 1)
+    run.read_after_tile(reserved, STATUS, 0, HALTED, HALTED)
+    run.slice.frame_error()
+    run.drain()
+    held = realistic_header(FORWARD, 5, lanes, work_pair=1)
+    run.forward(held, apply=False)
+    waiting = realistic_header(BACKPROJECTION, 6, lanes, work_pair=0)
+    run.backprojection(waiting, random_samples(run.rng), apply=False)
+    samples = run.received_samples
+    run.check_halted(True)
+    run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+    run.expect_forward(held)
+    run.slice.backproject(waiting, samples)
+    run.cycles += 2200
+    run.unload(0)
+    run.drain(30000)
+    run.check_counters()
+
+    # Load cut on column 0 or 1 while a forward set holds its pair. Frames on the other pair are
+    # sent once the cut beat has been taken, so the halt must hold them.
+    run.phase(25)
+    for step, (pair, last_column) in enumerate(((0, 1), (1, 0))):
+        run.control(ENABLE | HALT_ON_ERROR)
+        run.forward(realistic_header(FORWARD, 7 + 3 * step, lanes, work_pair=pair))
+        run.wait(200)
+        errors = run.slice.counters["err_frame"]
+        cut = run.load(pair, random_tile(run.rng), received=last_column + 1, tlast_at=last_column + 1, sync=False)
+        run.slice.frame_error()
+        run.wait_end(1, cut)
+        run.settle()
+        run.read_after_tile(cut, ERR_FRAME, errors, errors + 1, last=True)
+        run.read_after_tile(cut, STATUS, 0, HALTED, HALTED, last=True)
+        held = [realistic_header(FORWARD, 8 + 3 * step + k, lanes, work_pair=pair ^ 1) for k in range(2)]
+        for header in held:
+            run.forward(header, apply=False)
+        run.emit(OP_WAITOUT, 20000, 0, 0)
+        run.check_halted(True)
+        run.control(ENABLE | HALT_ON_ERROR | CLEAR)
+        for header in held:
+            run.expect_forward(header)
+        run.cycles += 2200
+        run.unload(pair)
+        run.drain(30000)
+        run.check_counters()
+    run.control(ENABLE)
+
+
+# BACKPROJECTION FRAMES CUT AMONG THEIR SAMPLES
+def cover_header(lanes):
+    """Column (x, y) reads channels 2x and 2x + 1 and rows that climb with y, so every sample of the
+    window has a weight at some column of every position."""
+    dv = 3.0 / max(lanes - 1, 1)
+    return linear_header(BACKPROJECTION, [(0.5, 2.0, 0.0, 0.4, dv, 0.0, 0.74)] * POSITIONS)
+
+
+# Beat that carries tlast, or None for a whole frame. Beat 7 + 32p + 2j + h carries pair j of
+# rows 8h to 8h + 7 at position p.
+CUTS = (None, None, 65, None, 84, 103, 37, 133, 7, None)
+
+
+def cut_frames(run, lanes):
+    run.phase(20)
+    run.clear_counters()
+    run.load(0, [0] * COLUMNS)
+    run.load(1, [0] * COLUMNS)
+    run.drain()
+
+    run.phase(21)
+    for cut in CUTS:
+        header = cover_header(lanes)
+        if cut is None:
+            run.backprojection(header, random_samples(run.rng))
+        else:
+            run.send_view(run.view_beats(header, random_samples(run.rng))[:cut + 1])
+            run.slice.count("err_frame")
+            run.slice.backproject(header, run.received_samples)
+            run.unsynced += 1
+            run.cycles += 1100
+        # Each set starts from a zero tile, so an error shows in its own unload alone.
+        run.unload(0)
+        run.drain()
+        run.load(0, [0] * COLUMNS)
+    run.drain(30000)
     run.check_counters()
 
 

@@ -69,6 +69,7 @@ module coffeeberry
   logic         view_out_ready;
   logic [255:0] view_out_data;
   logic         view_out_last;
+  logic         tile_slice_ready;
   logic         tile_in_valid;
   logic         tile_in_ready;
   logic [256:0] tile_in_data;
@@ -137,6 +138,7 @@ module coffeeberry
   logic [6:0]   dp_bank_write_address;
   logic [63:0]  dp_bank_wdata [16];
   logic [1:0]   rx_bank_write;
+  logic [1:0]   rx_bank_write_lower;
   logic [6:0]   rx_bank_write_address [2];
   logic [63:0]  rx_bank_wdata [16];
   logic         tx_bank_read;
@@ -210,7 +212,7 @@ module coffeeberry
   );
 
   // STREAM PORTS
-  // view_rx drives s_view_tready, so that it can hold a control beat at the port.
+  // view_rx and tile_rx drive their port's tready, so that they can hold a beat at the port.
   skid_buffer #(.WIDTH(257)) u_view_in (
     .clk     (clk),
     .rst_n   (core_rst_n),
@@ -236,8 +238,8 @@ module coffeeberry
   skid_buffer #(.WIDTH(257)) u_tile_in (
     .clk     (clk),
     .rst_n   (core_rst_n),
-    .s_valid (s_tile_tvalid),
-    .s_ready (s_tile_tready),
+    .s_valid (s_tile_tvalid & s_tile_tready),
+    .s_ready (tile_slice_ready),
     .s_data  ({s_tile_tlast, s_tile_tdata}),
     .m_valid (tile_in_valid),
     .m_ready (tile_in_ready),
@@ -283,6 +285,7 @@ module coffeeberry
     .header_data        (header_data),
     .bank_write_busy    (dp_bank_write | tx_bank_write),
     .bank_write         (rx_bank_write),
+    .bank_write_lower   (rx_bank_write_lower),
     .bank_write_address (rx_bank_write_address),
     .bank_wdata         (rx_bank_wdata),
     .frame_error        (view_frame_error)
@@ -351,6 +354,10 @@ module coffeeberry
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .port_valid   (s_tile_tvalid),
+    .port_last    (s_tile_tlast),
+    .port_ready   (s_tile_tready),
+    .slice_ready  (tile_slice_ready),
     .s_valid      (tile_in_valid),
     .s_ready      (tile_in_ready),
     .s_data       (tile_in_data[255:0]),
@@ -450,11 +457,13 @@ module coffeeberry
     logic        write_enable;
     logic [6:0]  write_address;
     logic [63:0] write_data;
+    logic        write_lower;
 
     always_comb begin
       read_enable = dp_bank_read | (tx_bank_read & (tx_bank_read_group == 2'(b / 4)));
       read_address = dp_bank_read ? dp_bank_read_address : tx_bank_read_address;
       write_enable = dp_bank_write | tx_bank_write | rx_bank_write[b / 8];
+      write_lower = 1'b0;
       if (dp_bank_write) begin
         write_address = dp_bank_write_address;
         write_data = dp_bank_wdata[b];
@@ -464,18 +473,20 @@ module coffeeberry
       end else begin
         write_address = rx_bank_write_address[b / 8];
         write_data = rx_bank_wdata[b];
+        write_lower = rx_bank_write_lower[b / 8];
       end
     end
 
     row_bank u_row_bank (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .ren   (read_enable),
-      .raddr (read_address),
-      .rdata (bank_rdata[b]),
-      .wen   (write_enable),
-      .waddr (write_address),
-      .wdata (write_data)
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .ren        (read_enable),
+      .raddr      (read_address),
+      .rdata      (bank_rdata[b]),
+      .wen        (write_enable),
+      .waddr      (write_address),
+      .wdata      (write_data),
+      .lower_only (write_lower)
     );
   end
 

@@ -9,7 +9,8 @@ module row_bank (
 
   input  logic        wen,
   input  logic [6:0]  waddr,
-  input  logic [63:0] wdata
+  input  logic [63:0] wdata,
+  input  logic        lower_only     // write the lower 32 bits alone
 );
 
   logic        read_issue;   // at the macro pins
@@ -18,6 +19,7 @@ module row_bank (
   logic        write_issue;
   logic [6:0]  write_address;
   logic [63:0] write_data;
+  logic        write_lower;
   logic [63:0] macro_rdata;
 
   // INPUT REGISTERS
@@ -43,6 +45,12 @@ module row_bank (
     end
   end
 
+  // The mask flop has no enable, so that its net to the 32 mask pins feeds no hold mux. It is
+  // read only together with write_issue.
+  always_ff @(posedge clk) begin
+    write_lower <= lower_only;
+  end
+
   // MACRO
   fakeregfile_128x64 u_ram (
     .rclk      (clk),
@@ -53,7 +61,7 @@ module row_bank (
     .wen_in    (write_issue),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  ({{32{!write_lower}}, {32{1'b1}}})
   );
 
   // OUTPUT REGISTER

@@ -4,6 +4,12 @@ module tile_rx (
   input  logic rst_n,
   input  logic scan_en,
 
+  // s_tile port, ahead of the skid buffer
+  input  logic port_valid,
+  input  logic port_last,
+  output logic port_ready,
+  input  logic slice_ready,
+
   // beats from the skid buffer
   input  logic s_valid,
   output logic s_ready,
@@ -43,11 +49,50 @@ module tile_rx (
   logic       take_command;
   logic       known;             // command names a load or an unload
   logic       load_end;
+  logic       operation_valid_next;
+  logic       operation_active_next;
+  logic       discard_next;
+  logic       grant;
+
+  // port admission
+  logic       port_accept;
+  logic       port_boundary;     // the next beat at the port is a command beat
+  logic       boundary_next;
+  logic       frame_open;        // a beat after the command beat is taken at once
+  logic       ready_taken;       // port_ready after a beat at the port
+  logic       ready_kept;        // port_ready after a cycle without one
 
   logic       stage_valid;
   logic       stage_last;
   logic       stage_pair;
   logic       stage_gclk;
+
+  // PORT ADMISSION
+  // The skid buffer alone would take up to two beats ahead of tile_rx, so beats wait at the port
+  // instead: a command beat until tile_rx takes it in the next cycle, a later beat of the frame
+  // until the operation owns its pair or the frame is being discarded.
+  assign port_accept = port_valid & port_ready;
+  assign boundary_next = port_accept ? port_last : port_boundary;
+  assign frame_open = operation_active_next | discard_next;
+
+  // port_ready repeats the slice's s_ready rule and adds the holds, so that s_tile_tready comes
+  // from one flop. A change to the slice's rule must be made here too. Both outcomes of the port
+  // handshake are worked out ahead, to keep the port inputs two gates from the flop.
+  assign ready_taken = !(s_valid & !s_ready) & !port_last & frame_open;
+  assign ready_kept = !(s_valid & !s_ready & !slice_ready)
+                    & (port_boundary ? !(operation_valid_next | discard_next
+                                         | (s_valid & (!s_ready | !slice_ready)))
+                                     : frame_open);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_boundary <= 1'b1;
+      port_ready <= 1'b0;
+    end else begin
+      port_boundary <= boundary_next;
+      port_ready <= port_accept ? ready_taken : ready_kept;
+    end
+  end
 
   // INPUT HANDSHAKE
   assign command = !operation_valid & !discard;
@@ -70,6 +115,36 @@ module tile_rx (
   // OPERATION
   assign load_end = stage_valid & stage_last;
 
+  // grant, once no set in flight uses the pair
+  assign grant = operation_valid & !operation_active & !pair_busy[operation_pair];
+
+  always_comb begin
+    operation_valid_next = operation_valid;
+    operation_active_next = operation_active | grant;
+    discard_next = discard;
+
+    // command beat
+    if (take_command) begin
+      // A load whose command carries tlast has no columns, so nothing is done.
+      operation_valid_next = known & !(s_last & (s_data[1:0] == OPERATION_LOAD));
+      discard_next = !s_last & (s_data[1:0] != OPERATION_LOAD);
+    end
+
+    // column beats
+    if (accept & column_beat & (column == 9'd255)) begin
+      discard_next = !s_last;
+    end
+
+    if (accept & discard & s_last) begin
+      discard_next = 1'b0;
+    end
+
+    if (load_end | unload_done) begin
+      operation_valid_next = 1'b0;
+      operation_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operation_valid <= 1'b0;
@@ -78,40 +153,18 @@ module tile_rx (
       frame_error <= 1'b0;
       unload_start <= 1'b0;
     end else begin
+      operation_valid <= operation_valid_next;
+      operation_active <= operation_active_next;
+      discard <= discard_next;
       frame_error <= 1'b0;
-      unload_start <= 1'b0;
+      unload_start <= grant & operation_unload;
 
-      // command beat
       if (take_command) begin
-        // A load whose command carries tlast has no columns, so nothing is done.
-        operation_valid <= known & !(s_last & (s_data[1:0] == OPERATION_LOAD));
-        discard <= !s_last & (s_data[1:0] != OPERATION_LOAD);
         frame_error <= !known | (s_last == (s_data[1:0] == OPERATION_LOAD));
       end
 
-      // column beats
       if (accept & column_beat) begin
-        if (column == 9'd255) begin
-          discard <= !s_last;
-          frame_error <= !s_last;
-        end else if (s_last) begin
-          frame_error <= 1'b1;
-        end
-      end
-
-      if (accept & discard & s_last) begin
-        discard <= 1'b0;
-      end
-
-      // grant, once no set in flight uses the pair
-      if (operation_valid & !operation_active & !pair_busy[operation_pair]) begin
-        operation_active <= 1'b1;
-        unload_start <= operation_unload;
-      end
-
-      if (load_end | unload_done) begin
-        operation_valid <= 1'b0;
-        operation_active <= 1'b0;
+        frame_error <= s_last ^ (column == 9'd255);
       end
     end
   end

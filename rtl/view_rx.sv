@@ -36,6 +36,7 @@ module view_rx (
   // row-bank writes, one address per group of eight banks
   input  logic bank_write_busy,
   output logic [1:0] bank_write,
+  output logic [1:0] bank_write_lower,  // write the lower 32 bits only
   output logic [6:0] bank_write_address [2],
   output logic [63:0] bank_wdata [16],
 
@@ -69,8 +70,10 @@ module view_rx (
   logic         stage_gclk;
   logic [1:0]   held_gclk;
   logic [1:0]   held_load;
-  logic [1:0]   tail_pending;   // word 15 of a row group still to write
-  logic [6:0]   tail_address [2];
+  logic [1:0]   held_open;      // held pair not yet written, word 15 aside
+  logic         frame_flush;
+  logic [1:0]   tail_pending;   // word 15, or the open pair of a cut frame, still to write
+  logic [1:0]   tail_lower;
   logic [1:0]   tail_write;
   logic         grant;
 
@@ -233,7 +236,8 @@ module view_rx (
   assign grant = !bank_write_busy;
 
   // Word j-1 of a row is written when pair j arrives; pair 0 only fills the held register.
-  // Word 15 goes out in a later free cycle of its group, ahead of the group's next pair.
+  // Word 15 goes out in a later free cycle of its group, ahead of the group's next pair, and so
+  // does the held word of a frame that ends early, with its upper half masked.
   always_comb begin
     stage_write = stage_valid & (stage_pair != 4'd0) & !tail_pending[stage_group];
     if (!stage_valid) begin
@@ -248,6 +252,11 @@ module view_rx (
   end
 
   assign stage_ready = !stage_valid | stage_complete;
+
+  // The next frame's control beat waits until this frame's set has started, which needs
+  // frame_done, so a stage that completes while draining holds the frame's last beat. A complete
+  // frame ends on pair 15 in both groups and leaves no pair open.
+  assign frame_flush = stage_complete & draining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,33 +292,50 @@ module view_rx (
     );
 
     logic [31:0] pairs [8];
+    logic [6:0]  held_address;
+    logic        open_next;
+    logic        full_tail;
+    logic        lower_tail;
 
     always_ff @(posedge held_gclk[g]) begin
       for (int k = 0; k < 8; k++) begin
         pairs[k] <= stage_data[32 * k +: 32];
       end
+      held_address <= {stage_half, stage_beat[6:5], stage_pair};
     end
 
-    // WORD 15
+    // OPEN PAIR
+    assign open_next = held_load[g] ? (stage_pair != 4'd15) : held_open[g];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_open[g] <= 1'b0;
+      end else begin
+        held_open[g] <= open_next & !frame_flush;
+      end
+    end
+
+    // TAIL WRITES
+    // An open pair at the end of a frame is written with the lower half only, because the
+    // upper half belongs to a pair that never arrived and keeps the bank's value.
+    assign full_tail = held_load[g] & (stage_pair == 4'd15);
+    assign lower_tail = frame_flush & open_next;
     assign tail_write[g] = tail_pending[g] & grant;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tail_pending[g] <= 1'b0;
+        tail_lower[g] <= 1'b0;
       end else begin
-        tail_pending[g] <= (held_load[g] & (stage_pair == 4'd15)) | (tail_pending[g] & !tail_write[g]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (held_load[g] & (stage_pair == 4'd15)) begin
-        tail_address[g] <= {stage_half, stage_beat[6:5], 4'd15};
+        tail_pending[g] <= full_tail | lower_tail | (tail_pending[g] & !tail_write[g]);
+        tail_lower[g] <= lower_tail | (tail_lower[g] & !tail_write[g]);
       end
     end
 
     // BANK WRITE PORTS
     assign bank_write[g] = tail_pending[g] | (stage_write & (stage_group == g));
-    assign bank_write_address[g] = tail_pending[g] ? tail_address[g]
+    assign bank_write_lower[g] = tail_lower[g];
+    assign bank_write_address[g] = tail_pending[g] ? held_address
                                  : {stage_half, stage_beat[6:5], stage_pair - 4'd1};
 
     for (genvar k = 0; k < 8; k++) begin : row

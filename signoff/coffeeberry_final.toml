@@ -95,7 +95,7 @@ reason = "the slave has zero wait states and always answers OKAY"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every access is a 32-bit word access whatever its size, burst and protection, SEQ and NONSEQ are taken alike, and the writable fields are CTRL bits 2:0 and the 8-bit aperture entries"
+reason = "every access is a 32-bit word access whatever its size, burst and protection, SEQ and NONSEQ are taken alike, and the writable fields are CTRL bits 3:0 and the 8-bit aperture entries"
 
 # CROSSINGS
 [[crossing]]

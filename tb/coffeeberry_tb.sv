@@ -204,7 +204,12 @@ module coffeeberry_tb;
   int ev_start [0:QUEUE-1];
   int ev_beats [0:QUEUE-1];
   int ev_mask [0:QUEUE-1];
+  int ev_other [0:QUEUE-1];       // data of the outcome after a tile operation, -1 when there is none
+  int ev_other_tile [0:QUEUE-1];  // that s_tile frame
+  int ev_other_view [0:QUEUE-1];  // and the s_view frame of the set
   int ev_tail = 0;
+  int other_tile = 0;
+  int other_view = 0;
   int et_start [0:QUEUE-1];
   int et_beats [0:QUEUE-1];
   int et_mask [0:QUEUE-1];
@@ -224,6 +229,7 @@ module coffeeberry_tb;
   int sv_stamp [0:STAMPS-1];
   int sv_first_stamp [0:STAMPS-1];
   int sv_header_stamp [0:STAMPS-1];
+  int sv_last_stamp [0:STAMPS-1];
   bit sv_record = 1'b0;
   int sv_recorded = 0;
 
@@ -240,6 +246,8 @@ module coffeeberry_tb;
   logic st_next_last = 1'b0;
   int st_first_stamp [0:STAMPS-1];
   int st_last_stamp [0:STAMPS-1];
+  int st_first_hstamp [0:STAMPS-1];  // hclk cycles, for status reads
+  int st_last_hstamp [0:STAMPS-1];
 
   // m_view checker
   int ev_head = 0;
@@ -253,6 +261,7 @@ module coffeeberry_tb;
   logic [255:0] mv_hold_data = '0;
   logic mv_hold_last = 1'b0;
   int mv_stamp [0:STAMPS-1];
+  bit mv_other = 1'b0;
   bit mv_record = 1'b0;
   int mv_recorded = 0;
 
@@ -338,6 +347,7 @@ module coffeeberry_tb;
         sv_beat++;
         sv_next_valid = 1'b0;
         if (sv_beat == sv_beats[sv_head % QUEUE]) begin
+          sv_last_stamp[(sv_started - 1) % STAMPS] = cycle + 1;
           sv_open = 1'b0;
           sv_finished++;
           sv_head++;
@@ -389,12 +399,14 @@ module coffeeberry_tb;
         ordinal = st_started % STAMPS;
         if (st_beat == 0) begin
           st_first_stamp[ordinal] = cycle + 1;
+          st_first_hstamp[ordinal] = hcycle;
           st_started++;
         end
         st_beat++;
         st_next_valid = 1'b0;
         if (st_beat == st_beats[st_head % QUEUE]) begin
           st_last_stamp[(st_started - 1) % STAMPS] = cycle + 1;
+          st_last_hstamp[(st_started - 1) % STAMPS] = hcycle;
           st_open = 1'b0;
           st_finished++;
           st_head++;
@@ -448,6 +460,41 @@ module coffeeberry_tb;
     end
   end
 
+  // S_TILE ORDER
+  // Interface note, Conflicts and order (two tile commands). The second command beat is taken when
+  // the first operation ends. A load ends with its last column beat, which the stream order
+  // already puts ahead of the next command. An unload ends once its last column has been read,
+  // with at most UNLOAD_SLACK of its beats still to leave on m_tile.
+  localparam int UNLOAD_SLACK = 6;
+  bit tile_boundary = 1'b1;  // the next s_tile beat is a command beat
+  int unload_beats = 0;      // m_tile beats still due from unloads whose command beat was taken
+  int unload_cycle = 0;
+
+  always @(negedge clk) begin
+    if (core_low_clk >= 1) begin
+      tile_boundary = 1'b1;
+      unload_beats = 0;
+    end else if (started) begin
+      if (m_tile_tvalid === 1'b1 && m_tile_tready === 1'b1 && unload_beats > 0) begin
+        unload_beats--;
+      end
+      if (s_tile_tvalid === 1'b1 && s_tile_tready === 1'b1) begin
+        if (tile_boundary) begin
+          checks++;
+          if (unload_beats > UNLOAD_SLACK) begin
+            fail($sformatf("s_tile took a command beat (operation %0d) at cycle %0d while the unload taken at cycle %0d had %0d beats left on m_tile",
+                           s_tile_tdata[1:0], cycle + 1, unload_cycle, unload_beats));
+          end
+          if (s_tile_tdata[1:0] == 2'd1) begin
+            unload_beats += 256;
+            unload_cycle = cycle + 1;
+          end
+        end
+        tile_boundary = s_tile_tlast;
+      end
+    end
+  end
+
   // M_VIEW CHECKER
   always @(negedge clk) begin
     logic [263:0] expected;
@@ -480,7 +527,19 @@ module coffeeberry_tb;
             mv_stamp[mv_recorded] = cycle + 1;
             mv_recorded++;
           end
-          expected = data_mem[ev_start[index] + mv_beat];
+          // Interface note, Conflicts and order (tile command for a pair that a view set uses). A set
+          // starts only after the last beat of its frame, so a command beat taken before that beat
+          // holds the set until the operation ends, and the set must see the operation's result.
+          if (mv_beat == 0) begin
+            mv_other = ev_other[index] >= 0 && st_started >= ev_other_tile[index] && sv_finished >= ev_other_view[index]
+                       && st_first_stamp[(ev_other_tile[index] - 1) % STAMPS] < sv_last_stamp[(ev_other_view[index] - 1) % STAMPS];
+            if (mv_other) begin
+              $display("m_view frame %0d: s_tile frame %0d was taken at cycle %0d, before the end of s_view frame %0d at cycle %0d",
+                       mv_frames, ev_other_tile[index], st_first_stamp[(ev_other_tile[index] - 1) % STAMPS], ev_other_view[index],
+                       sv_last_stamp[(ev_other_view[index] - 1) % STAMPS]);
+            end
+          end
+          expected = data_mem[(mv_other ? ev_other[index] : ev_start[index]) + mv_beat];
           mask = data_mem[ev_mask[index]];
           difference = (m_view_tdata ^ expected[255:0]) & mask[255:0];
           checks++;
@@ -975,6 +1034,9 @@ module coffeeberry_tb;
     logic [31:0] mask;
     int limit;
     int frame;
+    bit taken;
+    int taken_hcycle;
+    int read_hcycle;
     for (int pc = 0; pc < SCRIPT_DEPTH; pc++) begin
       command = script_mem[pc];
       op = command[127:120];
@@ -998,6 +1060,7 @@ module coffeeberry_tb;
           ev_start[ev_tail % QUEUE] = int'(b);
           ev_beats[ev_tail % QUEUE] = a;
           ev_mask[ev_tail % QUEUE] = int'(c);
+          ev_other[ev_tail % QUEUE] = -1;
           ev_tail++;
         end
         8'h04: begin
@@ -1055,6 +1118,8 @@ module coffeeberry_tb;
             11: ahb_random = b != 0;
             12: watchdog_ns = 1000.0 * b;
             13: settle_cycles = int'(b);
+            14: other_tile = int'(b);
+            15: other_view = int'(b);
             default: fail($sformatf("unknown setting %0d", a));
           endcase
         end
@@ -1184,6 +1249,48 @@ module coffeeberry_tb;
             $display("trace cycle %0d register %03h read %h, kept value %h", cycle, b[11:0], value, saved_value);
           end
           check_read(b[11:0], value, saved_value == 32'd0 ? c : d, mask);
+        end
+        8'h1F: begin
+          ev_start[ev_tail % QUEUE] = int'(b);
+          ev_beats[ev_tail % QUEUE] = a;
+          ev_mask[ev_tail % QUEUE] = int'(c);
+          ev_other[ev_tail % QUEUE] = int'(d);
+          ev_other_tile[ev_tail % QUEUE] = other_tile;
+          ev_other_view[ev_tail % QUEUE] = other_view;
+          ev_tail++;
+        end
+        8'h20: begin
+          // Interface note, Halt on frame error. An s_tile frame is counted in the clk cycle after the
+          // beat that shows the error. The status copy may be one handshake period old, so a read
+          // within settle_cycles of that beat may show either value.
+          frame = int'(a[22:0]);
+          mask = b[31:16] == 16'd0 ? 32'hFFFF_FFFF : 32'(b[31:16]);
+          hclk_edge();
+          read_hcycle = hcycle;
+          ahb_read(b[11:0], value);
+          taken = a[23] ? st_finished >= frame : st_started >= frame;
+          taken_hcycle = a[23] ? st_last_hstamp[(frame - 1) % STAMPS] : st_first_hstamp[(frame - 1) % STAMPS];
+          checks++;
+          if (!taken && ((value ^ c) & mask) !== 32'd0) begin
+            fail($sformatf("register %03h read %h before s_tile frame %0d showed its error, expected %h under mask %h",
+                           b[11:0], value, frame, c, mask));
+          end else if (taken && read_hcycle - taken_hcycle >= settle_cycles && ((value ^ d) & mask) !== 32'd0) begin
+            fail($sformatf("register %03h read %h %0d hclk cycles after s_tile frame %0d showed its error at cycle %0d, expected %h under mask %h",
+                           b[11:0], value, read_hcycle - taken_hcycle, frame,
+                           a[23] ? st_last_stamp[(frame - 1) % STAMPS] : st_first_stamp[(frame - 1) % STAMPS], d, mask));
+          end else if (taken && ((value ^ c) & mask) !== 32'd0 && ((value ^ d) & mask) !== 32'd0) begin
+            fail($sformatf("register %03h read %h, expected %h or %h under mask %h", b[11:0], value, c, d, mask));
+          end
+        end
+        8'h21: begin
+          limit = cycle + 100000;
+          while ((a == 0 ? sv_finished : st_finished) < int'(b) && cycle < limit) begin
+            @(negedge clk);
+          end
+          if ((a == 0 ? sv_finished : st_finished) < int'(b)) begin
+            fail($sformatf("input frame %0d of stream %0d never ended", b, a));
+            finish_fail();
+          end
         end
         default: begin
           fail($sformatf("unknown script operation %h at %0d", op, pc));
