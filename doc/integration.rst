@@ -204,7 +204,7 @@ Resets
    * - ``hresetn``
      - Active low, used synchronously on ``hclk`` and timed as an AHB-Lite input
      - 8 ``hclk`` and 8 ``clk`` cycles
-     - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken.
+     - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken. VIEWSETS and the error and performance counters read 0 until the first acknowledge after release, then the core's counts, which ``hresetn`` does not clear.
 
 Both resets together act as ``rst_n`` with the registers at their reset values. Neither reset acts as a reset in the other domain, and each side tells the other through a synchronised alive flag that it is out of reset. The minimum lengths cover the synchroniser, the clock-gate latch, the clearing of the pipeline valids and the round trip of the alive flags (Coffeeberry projector slice: plan, section Clocks and resets). During ``hresetn`` the slave drives ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and ``ahb_hrdata`` zero.
 

@@ -145,7 +145,7 @@ Header beats 1 to 6 hold twelve coefficient sets of 128 bits. Set ``f = 3p + q``
 
 Sample beats follow in backprojection. Beat ``7 + 32p + 2j + h`` carries the channel pair ``j`` (channels 2j and 2j+1, j = 0 to 15) of position ``p`` for the eight detector rows ``8h`` to ``8h + 7``. Its 32-bit slice ``k`` (bits ``[32k+31:32k]``) belongs to row ``8h + k``: bits 15:0 hold the sample of channel 2j and bits 31:16 that of channel 2j+1. Samples are signed 16-bit integers. Rows and channels count from the corner of the position's detector window (16 rows by 32 channels).
 
-A frame whose ``tlast`` does not fall on its last beat is counted in ERR_FRAME. If ``tlast`` comes early, the frame ends there and the samples not received keep whatever the bank held. If it is missing, the beats after the last one are discarded up to and including the next ``tlast``. The view set runs in both cases.
+A frame whose ``tlast`` does not fall on its last beat is counted in ERR_FRAME. If ``tlast`` comes early, the frame ends there, header beats not received keep the previous frame's values (unknown after ``rst_n``), and the samples not received keep whatever the bank held. If it is missing, the beats after the last one are discarded up to and including the next ``tlast``. The view set runs in both cases.
 
 Result frame (m_view)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +170,7 @@ Every s_tile frame starts with a command beat.
    * - 255:3
      - reserved, ignored
 
-A load frame continues with 256 column beats and has ``tlast`` on beat 256. An unload frame is the command beat alone, with ``tlast`` set, and the slice answers with one m_tile frame of 256 column beats, ``tlast`` on the last. Column beat ``n`` holds voxel column ``n = 16y + x`` of the tile (x, y from 0 to 15, raster order). Its 32-bit slice ``l`` is the voxel of lane ``l`` (plane ``l`` of the slab), a signed 32-bit value with eight fraction bits. Bits 127:0 are kept in T0 or T2 and bits 255:128 in T1 or T3. Slices of lanes at and above ``LANES`` are stored as given and are not processed, and a backprojection view set leaves them zero in the work pair. Length errors are handled as for view-set frames.
+A load frame continues with 256 column beats and has ``tlast`` on beat 256. An unload frame is the command beat alone, with ``tlast`` set, and the slice answers with one m_tile frame of 256 column beats, ``tlast`` on the last. Column beat ``n`` holds voxel column ``n = 16y + x`` of the tile (x, y from 0 to 15, raster order). Its 32-bit slice ``l`` is the voxel of lane ``l`` (plane ``l`` of the slab), a signed 32-bit value with eight fraction bits. Bits 127:0 are kept in T0 or T2 and bits 255:128 in T1 or T3. Slices of lanes at and above ``LANES`` are stored as given and are not processed, and a backprojection view set leaves them zero in both pairs. Length errors are handled as for view-set frames.
 
 Registers
 ---------
@@ -200,7 +200,7 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb
      - STATUS
      - RO
      - 0
-     - bit 0 ``core_ready`` (the core is out of reset and the status words below are current), bit 1 ``busy`` (a view set is in flight), bit 2 ``forward`` (direction of the last view set started), bit 3 ``pending`` (a view-set header waits in the shadow table), bit 4 ``tile_busy`` (a tile operation is in progress)
+     - bit 0 ``core_ready`` (the core is out of reset and the status words below are current), bit 1 ``busy`` (a view set is in flight: from its start until its last op is done, 14 cycles after that op in backprojection and 11 in forward projection; a forward result still waiting on ``m_view`` holds only its bank half), bit 2 ``forward`` (direction of the last view set started), bit 3 ``pending`` (a view-set header waits in the shadow table), bit 4 ``tile_busy`` (a tile command has been taken and its operation has not ended, waiting for its pair included)
    * - 0x00C
      - VIEWSETS
      - RO
@@ -237,7 +237,7 @@ The AHB-Lite slave has zero wait states: ``ahb_hreadyout`` is always 1 and ``ahb
      - 0
      - aperture weights of the final revision; read as zero and ignore writes in the base revision
 
-Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later: at most 6 ``hclk`` cycles after the data phase with the functional clocks. Status words are copies taken in the core at every handshake, so a read may be up to one handshake period old. A read in the data phase of a write to the same register returns the new value. Outside the data phase of a read, ``ahb_hrdata`` holds the data of the last read, or zero after ``hresetn``.
+Control reaches the core through a handshake, so a write to CTRL takes effect in the core some cycles later: at most 6 ``hclk`` cycles after the data phase with the functional clocks. Status words are copies taken in the core at every handshake, so a read may be up to 10 ``hclk`` cycles old with the functional clocks. A read in the data phase of a write to the same register returns the new value. Outside the data phase of a read, ``ahb_hrdata`` holds the data of the last read, or zero after ``hresetn``.
 
 Conflicts and order
 -------------------
@@ -251,21 +251,21 @@ Conflicts and order
    * - AHB write to CTRL while a view set runs
      - The view set in flight completes. ``enable`` = 0 stops the next view set from starting. A clear acts between two cycles of the running set and loses no event after it. Clears written before the next transfer starts act once, and a clear caught by either reset may be lost.
    * - View-set frame arriving while the previous set still uses the shadow table
-     - ``s_view_tready`` stays low on the first header beat until the table is free, that is until the previous frame's view set has started.
+     - ``s_view_tready`` stays low on the first header beat until the table is free, that is until the previous frame's view set has issued its first op, 7 ``clk`` cycles after its start in backprojection and 3 in forward projection.
    * - Backprojection samples arriving while their bank half is still in use
-     - Frames go to the two halves in turn. ``s_view_tready`` stays low on the first sample beat until the half has no running view set and, after forward projection, has been unloaded.
+     - Frames go to the two halves in turn. The first two sample beats are taken into the input register, and ``s_view_tready`` stays low on the third until the half has no running view set and, after forward projection, has been unloaded.
    * - Forward view set ready while its half still holds samples or unknown data (after reset or backprojection)
      - The half is cleared first (64 cycles) and the view set then starts.
    * - Forward result frame not yet taken on m_view when the next forward view set finishes
      - The next set's bins stay in its half; the set after it waits until a half is free.
    * - Tile command for a pair that a view set uses
-     - The command beat is taken. Its operation waits until no view set in flight uses the pair (forward projection uses the work pair, backprojection both pairs). From the second cycle after the command beat is taken, no new view set that uses the pair starts until the operation ends.
+     - The command beat is taken. Its operation waits until no view set in flight uses the pair (forward projection uses the work pair, backprojection both pairs), and a load's column beats are not taken (``s_tile_tready`` low) until then. From the second cycle after the command beat is taken, no new view set that uses the pair starts until the operation ends. A view set never waits for a tile operation on a pair that it does not use.
    * - Tile load into the pair that forward projection does not use
-     - Proceeds at full rate beside the running view sets.
+     - Takes its column beats as fast as with no view set running: one a cycle, after at most two idle cycles that follow the command beat.
    * - Tile command and view set ready to start in the same cycle on one pair
      - The tile operation goes first.
    * - Two tile commands
-     - Executed one after the other in arrival order; the second command beat is taken when the first operation ends.
+     - Executed one after the other in arrival order; the second command beat is taken when the first operation ends. A load ends with its last column beat. An unload ends once its last column has been read from the pair, when at most six of its beats are still to leave on m_tile.
    * - Performance counters read while a view set runs
      - A consistent copy from the last handshake is returned.
    * - Write to a reserved APERTURE address
@@ -295,7 +295,7 @@ Each reset may be asserted alone or with the other, in any cycle. Minimum length
    * - ``rst_n`` alone
      - The core stops from the next ``clk`` edge. The stream ports take and give nothing (``s_view_tready``, ``s_tile_tready``, ``m_view_tvalid`` and ``m_tile_tvalid`` low) until the core is out of reset. A frame in progress is lost on every port, and an output frame ends without ``tlast``. Bank halves and tile buffers hold unknown data afterwards, so a forward view set clears its half first. Counters return to zero. The AHB slave keeps working, writes complete with OKAY, STATUS.core_ready reads 0, and the core takes the whole register image once after release.
    * - ``hresetn`` alone
-     - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken.
+     - The registers return to their reset values and the core receives that image once the handshake restarts, so no new view set starts (``enable`` = 0). The view set in flight completes and the streams keep running. A transfer in the first ``hclk`` cycle after release is taken. VIEWSETS and the error and performance counters read 0 until the first acknowledge after release, then the core's counts, which ``hresetn`` does not clear.
    * - both
      - As ``rst_n``, with the registers at their reset values.
 
@@ -394,9 +394,9 @@ The halt. ``halt_on_error`` reaches the core with the control image, as ``enable
 - ``rst_n``: the core's copy returns to 0 at the first ``clk`` edge of ``rst_n`` and the halt at the second;
 - ``hresetn``: the slave's bit returns to 0, and the core takes it, and releases the halt, with the first transfer after the release, as for ``enable``. A write of ``halt_on_error`` = 1 in the first ``hclk`` cycle after the release travels in that same transfer, and the halt then stays set.
 
-A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to one handshake period before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
+A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to 10 ``hclk`` cycles before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
 
-The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. A set that the halt holds has not started, so in the final revision it takes the APERTURE table and the ``aperture`` bit when it starts after the release, as every set does. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
+The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. A frame that ends on its first or second sample beat while its half is still in use is counted once the half is free. To drop it, software asserts ``rst_n``, which also drops the banks' contents. A set that the halt holds has not started, so in the final revision it takes the APERTURE table and the ``aperture`` bit when it starts after the release, as every set does. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
 
 .. list-table:: Conflicts of the halt on frame error
    :header-rows: 1

@@ -75,15 +75,15 @@ Bank ``b`` holds window row ``b`` of every position. Address bit 6 selects the h
 - Backprojection: word ``j`` holds the samples of channels 2j to 2j+3 (channel 2j in bits 15:0), so neighbouring words overlap by two samples and every pair (c, c+1) lies in word ``c >> 1`` at offset ``c & 1``. Channels 32 and 33 read as zero. One column reads the same address in all 16 banks, and each lane takes its two rows from the bank outputs. The reads never collide, so backprojection never stalls.
 - Forward projection: word ``j`` holds the bins of channels 2j (bits 31:0) and 2j+1 (bits 63:32).
 
-view_rx writes a sample pair into the word below it as the next pair of that row arrives, keeping the previous pair in a register for each bank. Word 15 is written in the free cycle that follows pair 15.
+view_rx writes a sample pair into the word below it as the next pair of that row arrives, keeping the previous pair in a register for each bank. Word 15 is written in the free cycle that follows pair 15. When a frame ends early among its samples, the last pair that arrived for each row group is written the same way, into the lower half of its word with the upper half masked by the macro's write mask, so that the pair that never came keeps the bank's value. The frame counts as received only after that write.
 
 Forward accumulation
 --------------------
 
 All lanes share the channel, so every contribution to one bank in one cycle falls on the same bin pair (c, c+1).
 
-- Lane-group sum: lanes with equal ``r`` are adjacent. When lane ``l`` and lane ``l + 1`` share a row, lane ``l`` takes both lanes' contributions and lane ``l + 1`` sends none. For ``dv >= 0.5`` no row holds three lanes, so each bank then receives at most two lane-rows per cycle: the lower row of the group with ``r = b`` and the upper row of the group with ``r = b - 1``. The crossbar adds them into one pair of addends per bank.
-- Smaller row steps: the header field ``passes_log2`` makes the sequencer issue each column in ``k`` passes, lane ``l`` contributing only in pass ``l mod k``, so the row step seen in one pass is ``k dv``. Three lanes on one row in a pass are counted in ERR_STEP and the third lane's contributions are dropped.
+- Lane-group sum: lanes with equal ``r`` are adjacent, except where ``v_l`` wraps in 32 bits (a row step of -128 rows); lanes that share a row there are summed alike. When lane ``l`` and lane ``l + 1`` share a row, lane ``l`` takes both lanes' contributions and lane ``l + 1`` sends none. For ``dv >= 0.5`` no row holds three lanes, so each bank then receives at most two lane-rows per cycle: the lower row of the group with ``r = b`` and the upper row of the group with ``r = b - 1``. The crossbar adds them into one pair of addends per bank.
+- Smaller row steps: the header field ``passes_log2`` makes the sequencer issue each column in ``k`` passes, lane ``l`` contributing only in pass ``l mod k``, so the row step seen in one pass is ``k dv``. Three lanes on one row in a pass are counted in ERR_STEP, and every lane after the first two in lane order on that row is dropped.
 - Accumulation window: each bank keeps two word slots in registers. A column needs words ``c >> 1`` and ``(c + 1) >> 1``. A needed word that is not in a slot replaces the slot whose word is not needed, and the replaced word is written back. The add into a slot, with the choice between the slot's own value and an entering word, closes in one cycle, since consecutive columns hit the same bins.
 - Fetch ahead: all banks share the channel, so one tag tracker decides every slot replacement for all banks, six cycles before the add, from the channel sequence alone. Each replacement fetches the entering word from all banks at once into a fetch queue, one entry per replacement in flight. Every write-back compares its address with every queue entry and with the fetch issued in the same cycle, and overwrites the data of each match, so a word that leaves and comes back is never taken stale from the bank. Each bank uses at most one read and one write per cycle.
 - Steps: consecutive columns of one position must be at most two channels apart, so at most one word enters per column. A larger step is counted in ERR_STEP and the bins of that view set are not valid.
@@ -95,6 +95,8 @@ Tile buffers
 ------------
 
 Pair A is T0 and T1, pair B is T2 and T3. T0 and T2 hold lanes 0 to 3, T1 and T3 lanes 4 to 7, at address = column index. Backprojection position ``p`` reads the pair ``work_pair XOR (p & 1)`` and writes the other. The old sum is read as late as the pipeline allows, so the distance from a column's tile read to its tile write is small. Because the macros are single-port, the sequencer leaves that distance as idle cycles before the first column of each backprojection position. Forward projection reads the work pair only, and the other pair is free for tile loads and unloads.
+
+tile_rx drives ``s_tile_tready`` from one flop, as view_rx does for ``s_view_tready``. It holds a frame's command beat while a tile operation is valid or the input register holds a beat, and a load's column beats until its operation has its pair, so the port takes a beat only when tile_rx acts on it in the next cycle, and the order of tile operations and view sets, ERR_FRAME and the halt follow the port. A load into the pair that no view set uses takes its first column beat two idle cycles after its command beat, then one a cycle.
 
 Pipeline and throughput
 -----------------------
@@ -150,7 +152,7 @@ The row step is ``dv = D p / (rho h)``, with plane pitch ``p``, detector row pit
 Performance counters
 --------------------
 
-PERF_SWITCH (8 bits, saturating) is the largest number of cycles from the issue of a position's first column (the cycle in which it enters the geometry unit) to the cycle in which its first row-bank read address is at the bank pins: the gather read in backprojection, the first fetch in forward projection. PERF_VIEWSET is the number of cycles between the first column issues of the last two view sets. Its timer runs on through a clear, so the first start after a clear records the interval from the previous start.
+PERF_SWITCH (8 bits, saturating) is the largest number of cycles from the issue of a position's first column (the cycle in which it enters the geometry unit) to the cycle in which its first row-bank read address is at the bank pins: the gather read in backprojection, the first fetch in forward projection. Every position's first column makes this read, inside the window or not. PERF_VIEWSET is the number of cycles between the first column issues of the last two view sets. Its timer runs on through a clear, so the first start after a clear records the interval from the previous start. It reads 0 until two view sets have started since ``rst_n``.
 
 Clocks and resets
 -----------------
@@ -318,7 +320,7 @@ A group is 32 cells, 3.95 um2 of area and 14.63 um of row width. The groups stan
 Global placement spreads the logic at a target density of 0.60, so outside the macros the cell density is nearly even, and an even grid follows it. On the placed base revision (``make spare-density``) the cell area per 24 um tile of the core, macros and channels left out, has a median of 53.5% and a maximum of 61.3% of the tile, and only tiles at the core's edge fall far below that (12.4% at least). Every dense unit has several groups nearest to its cells: 26 for the lanes, 34 for the merge accumulators, 25 for geometry, 50 for the stream units and 4 for the AHB-Lite slave and the register crossing.
 
 - Every input of a spare, the flops' clock, scan input and scan enable included, goes low through one of its group's tie cells, and every output is left open. A spare flop is on no clock and in no chain, so it draws no clock power and shifts nothing.
-- The kit has no flop with an enable. Where the registers that a spare flop joins sit on a gated net, the flop takes that net and needs no feedback mux. In the base revision the control registers of the AHB-Lite slave and the register crossing sit on ungated leaf nets with a hold mux, so a spare flop there takes the leaf net of the register beside it, an AO22 as its hold mux and an inverter on its QN (the halt on frame error, below, did so). A sink may join a leaf net in metal, but no clock buffer may be added. A flop can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
+- The kit has no flop with an enable. Where the registers that a spare flop joins sit on a gated net, the flop takes that net and needs no feedback mux. In the base revision the control registers of the AHB-Lite slave and the register crossing sit on ungated leaf nets with a hold mux, so a spare flop there takes the leaf net of the register beside it, an AO22 as its hold mux and an inverter on its QN. A sink may join a leaf net in metal, but no clock buffer may be added. A flop can join a chain by cutting the link next to it in metal, which turns the chain's inversion, so the shift check takes the new length and polarity from the changed netlist.
 - A control bit with its register, held-image bit, received copy, three hold muxes (AO22) with their inverters, two reset terms (AND2) and a read-back of two AND2 and an OR2 takes three flops and twelve gates, which is more than one group holds (two AO22 and two AND2). The halt on frame error took these from groups 02_00, 02_01 and 03_00, and left group 02_00, next to the slave, with no AO22, AND2 or OR2, so a later change of the slave starts from groups 24 um or more away. The 12 groups in the tile buffers' channels have no flops, so the flops nearest to the channels' cells are those in the rows above the tile buffers, up to 70 um away.
 - The spares are placed fixed and are marked don't-touch after wiring, so detailed placement, repair, the tree builder, hold repair and the ECO stage neither move, size, buffer nor remove them.
 - A metal-only change reruns neither the clock balance nor the ECO stage's repairs, which change the base layers. It keeps the tree as it stands and uses spares alone. The spares hold no clock buffer of the tree's sizes, so a change to a clock net needs new base layers. The scan stitch and reorder take flops by their clock domain, and the domain script leaves the spare flops out by name.
@@ -349,14 +351,11 @@ Global placement spreads the logic at a target density of 0.60, so outside the m
 Halt on frame error
 -------------------
 
-Release 1.3 adds a halt on frame error (interface note, section Halt on frame error). The base revision's base layers are fixed from release 1.2 on, so the base takes the change in metal and vias only, on spare cells of its routed block, and the final revision, whose masks are not made, takes it in its RTL. Both are built from the RTL in ``eco/halt.patch``, so the changed base is proved against the synthesized patch and the final revision's patch is rebased on it.
-
-Logic
-~~~~~
+The halt on frame error stops the start of view sets after a frame that ERR_FRAME counts, until software releases it (interface note, section Halt on frame error). Both revisions carry it in their RTL.
 
 The change adds four registers and the gates around them:
 
-.. list-table:: Registers of the change
+.. list-table:: Registers of the halt
    :header-rows: 1
    :widths: 28 10 62
 
@@ -375,81 +374,19 @@ The change adds four registers and the gates around them:
    * - ``u_core_regs.halted``
      - clk
      - ``halt_on_error & (view_frame_error | tile_frame_error | (halted & !clear_pulse))``; no reset
-   
-The sequencer's ``enable`` becomes ``enable & !halted``. STATUS bit 5 is ``halted`` in the live status word, so the existing image and copy carry it: ``u_core_regs.status_image[5]`` and ``u_ahb_regs.status_copy[0][5]`` are registers of the base netlist, kept by synthesis although release 1.2 loads them with 0, and only their input changes. The CTRL read-back of bit 3 and the ID bit 12 are terms added to the read data of ``ahb_hrdata[3]`` and ``ahb_hrdata[12]``. In the base the image carries the bit as bit 3, so that bit 2 stays free for the final revision's ``aperture``. The final revision's image holds its table in bits 258:3, so there the bit travels as bit 259.
 
-``halted`` has no reset term, which saves a reset net at the sequencer: ``rst_n`` clears the core's ``halt_on_error`` at its first ``clk`` edge and ``halted`` at the second, well inside the 16 cycles of the shortest ``rst_n``. The other three take the reset terms of the registers beside them. The four-state reset check shows every control output known after reset with the change.
+The sequencer's ``enable`` becomes ``enable & !halted``. STATUS bit 5 is ``halted`` in the live status word, so the existing image and copy carry it. In the base the image carries the bit as bit 3, so that bit 2 stays free for the final revision's ``aperture``. The final revision's image holds its table in bits 258:3, so there the bit travels as bit 259.
 
-Spares and nets
-~~~~~~~~~~~~~~~
+``halted`` has no reset term, which saves a reset net at the sequencer: ``rst_n`` clears the core's ``halt_on_error`` at its first ``clk`` edge and ``halted`` at the second, well inside the 16 cycles of the shortest ``rst_n``. The four-state reset check shows every control output known after reset.
 
-``flow/metal_halt.tcl`` builds the change on the routed, extracted base of release 1.2 (``build/flow/layout/13_finish.odb``), after ``scripts/check_digest.py`` has matched the base's routed DEF against the digest committed in ``eco/halt_start.sha256``. It names the base netlist's nets as that netlist names them, and checks each net that it reads against its driving cell and polarity before it uses it (``net7538`` must come from the port ``hresetn`` with no inversion, ``net7554`` from the core reset synchroniser with the polarity of ``rst_n``, ``net23713`` from ``u_core_regs.enable`` inverted, ``u_ahb_regs._0564_`` from its AND2, and so on), and each moved load against the net that it leaves. The function of those cells is not checked by the stage: the equivalence of the changed netlist with the synthesized patch proves it. The nets were found by query of the routed database: the fan-in of each read-data flop, the loads of ``u_core_regs.enable``, and the outputs of the two frame-error registers.
+The bit crosses in the existing register handshake. ``halt_held`` is loaded only at a transfer start and held until the acknowledge, and the core takes it on the synchronised ``req`` toggle with the rest of the image, so it needs no synchroniser of its own. The sign-off configuration names it beside ``u_ahb_regs.ctrl_held`` under the qualified crossing. ``halted`` crosses back as bit 5 of the status image, which is already qualified.
 
-Each new flop takes the nearest spare flop to the register that it serves, and each gate the nearest spare of its cell to the centre of what it joins, after a few rounds of averaging over the new cells. The stage run on the base of release 1.2 took 28 of the 2,832 spares from eight groups:
-
-.. list-table:: Spares used (stage run on the base of release 1.2)
-   :header-rows: 1
-   :widths: 22 30 48
-
-   * - group (centre)
-     - cells
-     - function
-   * - 02_00 (61.8, 14.5 um)
-     - 2 SDFHx1, 2 AO22x1, 2 AND2x2, 2 OR2x2, 2 INVx2, BUFx2, BUFx4f
-     - ``u_ahb_regs.halt_on_error`` and ``halt_held`` with their hold muxes and reset term, the write data's hold buffer, the read-back, the status bit's input and the far buffer of the clear pulse
-   * - 03_00 (85.8, 14.5 um)
-     - SDFHx1, INVx2, BUFx4f, AND2x2
-     - ``u_core_regs.halt_on_error``, its far buffer and the read enable
-   * - 02_01 (61.8, 38.5 um)
-     - AO22x1, AND2x2
-     - the core copy's hold mux and reset term
-   * - 01_00 (37.8, 14.5 um)
-     - OR2x2
-     - ID bit 12
-   * - 04_02 (109.7, 62.5 um)
-     - 2 AND2x2
-     - the two frame errors, and the status bit's take
-   * - 05_02, 05_03
-     - 2 NAND2x1
-     - the halt's set and hold terms
-   * - 07_04 (181.8, 110.3 um)
-     - SDFHx1, INVx2, BUFx4f, AND2x2, OR2x2
-     - ``u_core_regs.halted``, its next state, its far buffer and the start term beside the sequencer
-
-Four loads of the base move to new nets, each by a cut of its pin in metal: the sequencer's start term (``remap20615/B``, the inverted ``enable``), the input of ``u_core_regs.status_image[5]`` (``u_core_regs._0205_``), and the read data of ``ahb_hrdata[3]`` (``u_ahb_regs._0592_``) and ``ahb_hrdata[12]`` (``u_ahb_regs._0640_``). Each old net goes on into a new OR2 beside its load, so the old function stays in the new one. The change reads the base nets ``ahb_hwdata[3]`` (an unread port until now), the CTRL write (``u_ahb_regs._0550_``, ``_0259_``), the read enable and decodes (``_0564_``, ``_0480_``, ``_0581_``), the image load (``_0735_``, ``_0736_``), the take (``u_core_regs._0013_``, ``net9180``), the resets (``net7538``, ``net7554``), the frame errors (``_08438_``, ``_08439_``) and the clear pulse (``_08436_``). The used spares leave their ties, which are then wired to fewer inputs, and leave the spare list of the changed block (``build/halt/layout/spares.txt``), so that our checks count them as cells of the block and ``make clock-report`` times their clock pins.
-
-The change touches 84 nets: 28 new nets, 30 nets of the base that gain or lose a pin (four clock leaf nets and the scan links and scan enables among them) and 26 tie nets of the eight groups. The incremental global and detailed route rewires only those, but the detailed router also moved three neighbouring nets (``net3406``, ``u_datapath.g_merge[14].u_merge._0586_`` and the tie net ``spare_05_03_low1``), so the sign-off counts 87 rerouted nets. The change's sign-off goal allows 90. Keeping every other wire fixed would need the held nets converted to special wiring in a scratch session, which was not done.
-
-Crossing, clocks and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bit crosses in the existing register handshake. ``halt_held`` is loaded only at a transfer start and held until the acknowledge, and the core takes it on the synchronised ``req`` toggle with the rest of the image, so it needs no synchroniser of its own. The sign-off configuration names its spare flop beside ``u_ahb_regs.ctrl_held`` under the qualified crossing. ``halted`` crosses back as bit 5 of the status image, which is already qualified.
-
-ASAP7 has no flop with an enable, and the base registers beside the new ones sit on ungated leaf nets with a hold mux (synthesis mapped them as ``$_SDFFE_``), so there is no gated net for a new register to join. Each new register therefore takes the leaf net of the register that it serves (``u_ahb_regs.enable``, ``u_ahb_regs.ctrl_held[0]``, ``u_core_regs.enable``) or, for ``halted``, the nearest ungated ``clk`` leaf net (``clknet_leaf_47_clk_tap_1_1_out``), and holds its value through an AO22 or AND-OR term. Each leaf net gains one sink and 0.6 to 16.6 um of wire (``clknet_clone_6_hclk_tap`` 45.2 to 50.5 um, ``clknet_clone_7_hclk_tap`` 41.4 to 43.0, ``clknet_leaf_47_clk_tap_1_1_out`` 29.7 to 30.3, ``clknet_leaf_57_clk_tap_0_0_out`` 16.7 to 33.3). No clock buffer is added. ``u_ahb_regs.halt_on_error`` sees hclk at 109.4 ps at FF, later than the hclk mean of about 100 ps, which its port path's hold must cover (below). ``make halt-clock-report`` measures the changed block and compares its means with the base's against the band.
-
-Each new flop joins the scan chain of its domain between a register on its own leaf net and that register's successor, by two cuts in metal, with its scan enable from that register's net. ``u_ahb_regs.halt_on_error`` (between ``clear_pending`` and ``status_copy[5][22]``) and ``halt_held`` (between ``busy`` and ``clear_toggle``) both join the hclk chain 15, which grows from 301 to 303 flops and keeps its inversion. ``u_core_regs.halt_on_error`` joins clk chain 0 after the first stage of the ``req`` synchroniser (1,826 to 1,827 flops) over a 25.7 um link, and ``halted`` clk chain 6 between two of geometry's coefficient registers (1,827 to 1,828); both chains' inversions turn. The shift check takes the lengths from the chain report that the stage writes, and the chain ends stay as they were. No scan coverage is lost. The stage times the functional mode, in which the new links keep +24.6 ps of hold or more; the shift mode is timed by the sign-off.
-
-Timing
-~~~~~~
-
-The stage times the block extracted, at SS for setup and FF for hold, as the flow's last stage does (setup +5.2 ps and hold +8.2 ps, both the base's own worst ends). The new paths keep far more:
-
-- The frame errors start at ``u_view_rx.frame_error`` (116.9, 52.7 um) and ``u_tile_rx.frame_error`` (58.5, 30.2 um); both registers lie south of the centre, not at the stream units' ports. With the clear pulse and the core's copy they meet ``halted`` at the start term beside the sequencer (179.7, 110.3 um). The worst setup slack into ``halted`` is +108.2 ps, on the clear pulse's path (its far buffer, 119 um, then two NAND2 and an AND2). The farthest new net, the core copy's far net from ``spare_03_00_bufx4f_0`` to ``spare_07_04_and2x2_1``, runs 186 um, its Manhattan distance, and its path keeps +241.8 ps of setup and +108.6 ps of hold, with 128 ps of slew at its far pin.
-- Two base nets grow: the take ``u_core_regs._0013_`` from 24.7 to 114.7 um, and the tile frame error ``_08439_`` from 3.0 to 84.9 um, with 233 ps of slew at its far pin. Neither moves a worst end of the base.
-- The start term adds an OR2 to the inverted ``enable`` on its 106 um net into the sequencer, and the worst end behind it (``u_sequencer.gen_count[2]``) keeps +40 ps.
-- ``halted`` reaches the status bit over 127 um through a BUFx4f.
-- Hold: the write data comes from the port ``ahb_hwdata[3]``, which launches at the registers' mean clock arrival (the port's reference pin), and reaches ``u_ahb_regs.halt_on_error``, whose clock arrives 109.4 ps at FF, through an AO22 and an AND2 close to the register. Without a buffer the stage read +7.9 ps there. A spare BUFx2 in that net raises it to +20.1 ps, which leaves room for the sign-off's fast session, which read port hold up to 4.9 ps below the flow's in release 1.2. The new scan links keep +24.6 ps or more in functional mode, since each joins a register on its own leaf net, and every other new path keeps +46.9 ps or more.
-- Slew on the new nets is at most 233 ps at SS against the kit's 320 ps. The clear pulse's register already drives 15 loads, so a BUFx4f beside it drives the far net. In a stage run without that buffer the far pin read 403 ps and the register's output 397 ps (run record: Halt on frame error).
-
-Antenna
-~~~~~~~
-
-No diode can be added in metal. ``check_antennas`` finds no violation on the changed block. The router's layer changes on the long nets keep each gate's ratio within the rule.
+The four registers are synthesized, placed, clocked and stitched into the scan chains of their domains by the flow like every other register.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4c1b5d1, with ``LANES`` = 4. Outline, macro placement and pin placement are fixed inputs of the floorplan from then on. A later change to the RTL needs a reason from a report, a review or a failing test, and the final revision comes as a patch on this base.
+The RTL was frozen at commit 4c1b5d1, with ``LANES`` = 4. Outline, macro placement and pin placement are fixed inputs of the floorplan from then on. A later change to the RTL needs a reason from a report, a review or a failing test, and the final revision comes as a patch on this base. Since then the base RTL has taken the halt on frame error and the two mends of the stream inputs (sections Row banks and Tile buffers), each with a bench case that fails without it, and both revisions are laid out again from it in the same outline, macro placement and pin placement.
 
 Final revision
 --------------
