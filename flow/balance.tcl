@@ -20,4 +20,12 @@ read_spef $build/11_route.spef
 source $::env(FLOW_DIR)/clock_balance.tcl
 balance_clock clk {84 78 74 70} {1.0 14.0}
 
+# hclk has no window balance, and its routed mean moves with the placement of the AHB-Lite
+# slave (179.9 to 191.0 ps at SS in the clock report over the last five layouts). The layout
+# timer reads that mean about 4 ps later than the clock report on the same block (a trial on
+# the base of commit 4447ba9 with the cut-frame mend: 179.0 against 175.0 ps), so the stage
+# aims 4 ps over the band's 181 ps. clk keeps the mean that its window balance leaves, which
+# stayed inside its band in every layout.
+balance_mean hclk 185.0
+
 write_db $build/12_balance.odb

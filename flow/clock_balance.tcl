@@ -341,3 +341,71 @@ proc balance_macro_buffers {lead_window} {
       [$original getName] [[lindex $best 1] getName] [lindex $best 2]]
   }
 }
+
+# MEAN INSERTION
+# The window above follows a clock's own mean, and routing moves the mean away from what the
+# tree step built it to. A clock's mean over its registers, as the clock report takes it
+# (midway between early and late arrival at SS), is brought within 3 ps of a target by flavor
+# swaps of the cells that every register of the clock passes: the trunk's root, its trim
+# buffers and the first buffer below them. A swap there moves every register alike and adds
+# no skew.
+proc balance_common_cells {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set cells {}
+  while {$net ne "NULL"} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] != 1} break
+    set inst [[lindex $sinks 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+    lappend cells $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $cells
+}
+
+proc balance_register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![balance_finite $early] || ![balance_finite $late]} continue
+    set sum [expr {$sum + ($early + $late) / 2}]
+    incr count
+  }
+  if {!$count} { error "clock balance: no registers of $clock" }
+  expr {$sum / $count}
+}
+
+proc balance_mean {clock target} {
+  set cells [balance_common_cells $clock]
+  set mean [balance_register_mean $clock]
+  puts [format "%s mean over its registers %.1f ps, target %.1f ps, %d common cells: %s" $clock $mean $target \
+    [llength $cells] [join [lmap cell $cells { $cell getName }] " "]]
+  set swaps 0
+  while {abs($mean - $target) > 3.0 && $swaps < 8} {
+    set best ""
+    foreach cell $cells {
+      set from [$cell getMaster]
+      foreach master [balance_flavors $cell] {
+        balance_swap $cell $master
+        set trial [balance_register_mean $clock]
+        balance_swap $cell $from
+        set miss [expr {abs($trial - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $cell $master $trial] }
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > abs($mean - $target) - 0.5} break
+    lassign $best miss cell master mean
+    puts [format "  %s %s to %s: mean %.1f ps" [$cell getName] [[$cell getMaster] getName] [$master getName] $mean]
+    balance_swap $cell $master
+    incr swaps
+  }
+  puts [format "%s mean over its registers %.1f ps after %d swaps" $clock [balance_register_mean $clock] $swaps]
+}
