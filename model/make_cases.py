@@ -9,8 +9,9 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from coffeeberry_model import (BACKPROJECTION, COLUMNS, FORWARD, HEADER_BEATS, ID_BASE, MASK256, OP_LOAD, OP_UNLOAD,
-                               POSITIONS, RESULT_BEATS, Coefficients, Header, Slice, column_word, encode_result,
-                               encode_samples, forward, read_lanes, self_check, split_coordinate, tile_command)
+                               POSITIONS, RESULT_BEATS, Coefficients, Header, Slice, column_geometry, column_word,
+                               encode_result, encode_samples, forward, read_lanes, self_check, split_coordinate,
+                               tile_command)
 from geometry import Scanner, Tile, linear_sets, view_geometry
 
 # BENCH OPERATIONS
@@ -615,6 +616,9 @@ def run_backpressure(lanes):
     run.check_counters()
     run.finish()
     return run
+
+
+TILE_BURST = 16
 
 
 def bad_tile_frames(run, count, operation=2):
@@ -1315,6 +1319,13 @@ def run_errors(lanes):
     run.drain()
     run.check_counters()
 
+    # reserved commands back to back, one every two cycles
+    first = run.tile_frames + 1
+    bad_tile_frames(run, TILE_BURST)
+    run.emit(OP_RATE, 1, first, 2 * TILE_BURST + 2, TILE_BURST - 1)
+    run.drain()
+    run.check_counters()
+
     # ERR_STEP: more than two channels between columns, three lanes on one row
     run.phase(4)
     run.forward(big_step_header(FORWARD), allow_doubt=True)
@@ -1873,9 +1884,48 @@ def cover_header(lanes):
     return linear_header(BACKPROJECTION, [(0.5, 2.0, 0.0, 0.4, dv, 0.0, 0.74)] * POSITIONS)
 
 
-# Beat that carries tlast, or None for a whole frame. Beat 7 + 32p + 2j + h carries pair j of
-# rows 8h to 8h + 7 at position p.
-CUTS = (None, None, 65, None, 84, 103, 37, 133, 7, None)
+def odd_header(lanes):
+    """Column x reads channels 2x + 1 and 2x + 2 for x up to 14 and channels 30 and 31 at x = 15,
+    with rows as in cover_header."""
+    dv = 3.0 / max(lanes - 1, 1)
+    return linear_header(BACKPROJECTION, [(1.99, 1.932, 0.0, 0.4, dv, 0.0, 0.74)] * POSITIONS)
+
+
+# Beat that carries tlast (None for a whole frame) and the header of each frame. Beat 7 + 32p +
+# 2j + h carries pair j of rows 8h to 8h + 7 at position p.
+CUTS = ((None, cover_header), (None, cover_header), (65, cover_header), (None, cover_header), (84, cover_header),
+        (103, cover_header), (37, cover_header), (133, cover_header), (7, cover_header), (None, cover_header),
+        (50, odd_header), (131, odd_header))
+
+
+def masked_reads(header, held, cut, lanes):
+    """Row banks whose masked upper half, in the word that a frame cut on beat cut writes last in
+    its group, holds a nonzero sample of an earlier frame that the frame's set reads with a
+    nonzero weight."""
+    banks = set()
+    if held is None:
+        return banks
+    received = cut + 1 - HEADER_BEATS
+    for group in range(2):
+        beats = [index for index in range(received) if index % 2 == group]
+        if not beats:
+            continue
+        position, pair = beats[-1] // 32, (beats[-1] % 32) // 2
+        if pair == 15:
+            continue
+        channel = 2 * pair + 2
+        for y in range(16):
+            for x in range(16):
+                first, fu, geometry = column_geometry(header, position, x, y, lanes)
+                if first != channel - 1:
+                    continue
+                for lane in geometry:
+                    if not lane.inside:
+                        continue
+                    for row, weight in ((lane.row, fu - lane.w11), (lane.row + 1, lane.w11)):
+                        if row // 8 == group and weight and held[position][row][channel]:
+                            banks.add(row)
+    return banks
 
 
 def cut_frames(run, lanes):
@@ -1886,12 +1936,15 @@ def cut_frames(run, lanes):
     run.drain()
 
     run.phase(21)
-    for cut in CUTS:
-        header = cover_header(lanes)
+    banks = set()
+    for cut, make_header in CUTS:
+        header = make_header(lanes)
         if cut is None:
             run.backprojection(header, random_samples(run.rng))
         else:
+            held = run.slice.halves[run.slice.next_half]
             run.send_view(run.view_beats(header, random_samples(run.rng))[:cut + 1])
+            banks |= masked_reads(header, held, cut, lanes)
             run.slice.count("err_frame")
             run.slice.backproject(header, run.received_samples)
             run.unsynced += 1
@@ -1902,6 +1955,8 @@ def cut_frames(run, lanes):
         run.load(0, [0] * COLUMNS)
     run.drain(30000)
     run.check_counters()
+    if banks != set(range(16)):
+        raise ValueError(f"masked upper halves read only in row banks {sorted(banks)}")
 
 
 RUNS = [run_workload, run_backpressure, run_core_reset, run_fabric_reset, run_reset_sweep, run_forward_steps,

@@ -1183,14 +1183,18 @@ module coffeeberry_tb;
         8'h13: begin
           frame = int'(b);
           limit = cycle + 100000;
-          while (st_finished < frame && cycle < limit) begin
+          while (st_finished < frame + int'(d) && cycle < limit) begin
             @(negedge clk);
           end
-          value = 32'(st_last_stamp[(frame - 1) % STAMPS] - st_first_stamp[(frame - 1) % STAMPS]);
-          $display("s_tile frame %0d took %0d cycles from first to last beat", frame, value);
+          value = 32'(st_last_stamp[(frame + int'(d) - 1) % STAMPS] - st_first_stamp[(frame - 1) % STAMPS]);
+          if (d == 0) begin
+            $display("s_tile frame %0d took %0d cycles from first to last beat", frame, value);
+          end else begin
+            $display("s_tile frames %0d to %0d took %0d cycles from first to last beat", frame, frame + int'(d), value);
+          end
           checks++;
-          if (st_finished < frame || value > c) begin
-            fail($sformatf("s_tile frame %0d took %0d cycles, limit %0d", frame, value, c));
+          if (st_finished < frame + int'(d) || value > c) begin
+            fail($sformatf("s_tile frames %0d to %0d took %0d cycles, limit %0d", frame, frame + int'(d), value, c));
           end
         end
         8'h14: $display("phase %0d at cycle %0d", a, cycle);
