@@ -9,7 +9,9 @@ Rows C1 to C10 come from a review of the spare cells and the common clock struct
 
 Rows C11 to C19 come from a review of the clock balance after routing (Coffeeberry projector slice: plan, section Clock trees), made after the flow change of commit 087300d and before its sign-off with the record. The reviewer worked the balance at FF, a macro whose clock buffer is made smaller, the lower hold margin on port and scan paths, the SLVT limit, and a later metal-only change on the balanced tree.
 
-Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error; plan, section Halt on frame error), made after the first run of its metal-only stage and before its sign-off. The reviewer worked the new CTRL bit's write, crossing, read-back and reset from its spare group, the farthest new net, the halt set in the same cycle as the start of a set, the hold of a rewired net with only spare buffers, and a scan link cut in metal. Row H11 records a fault that a sign-off subset found in the final revision's layout after that review.
+Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error; plan, section Halt on frame error), made after the first run of its metal-only stage and before its sign-off. The reviewer worked the new CTRL bit's write, crossing, read-back and reset from its spare group, the farthest new net, the halt set in the same cycle as the start of a set, the hold of a rewired net with only spare buffers, and a scan link cut in metal. Row H11 records a fault that a sign-off subset found in the final revision's layout after that review. The base now carries the halt in its RTL and is laid out again, so the metal-only stage that rows H3 to H6 and H8 to H10 cover is no longer built. Its files are kept in ``eco/metal_halt`` and run at commit 2b01dad, where the targets named in those rows exist.
+
+Rows E1 and E2 record two faults of the stream inputs found against the interface note after release 1.2, in the RTL of both revisions. Both are mended in the RTL, and both revisions are laid out again.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +287,13 @@ Rows H1 to H10 come from a review of the halt on frame error (Coffeeberry projec
      - In the final revision with the change, the placement stage's setup repair took out the only buffer of ``s_view_tvalid``, which had met that buffer before ``buffer_ports`` and so got none from it; the port then drove an AND gate directly and the sign-off's electrical check failed (port_buffers).
      - The placement, tree and ECO stages put a buffer of the listed cell back on every input port that setup repair leaves without its one buffer, and keep it from later repair (plan, section Floorplan). The base's and the changed base's DEFs are unchanged by it.
      - whole sign-off of the final revision (electrical, port_buffers); run record: Halt on frame error, section Final revision: the port buffer
+   * - E1
+     - high
+     - The s_tile input register took up to two beats that tile_rx had not taken: a second command beat while an unload waited for m_tile, and the first column beats of a load that waited for its pair. tile_rx acted on a beat only when it took it from the register, so a view set could start on a pair whose load command the port had already taken, a reserved command queued behind an unload was counted in ERR_FRAME and set the halt some 2,000 cycles late, and a load cut on column 0 or 1 was counted only once its pair was free.
+     - tile_rx drives ``s_tile_tready`` from one flop and holds a command beat while an operation is valid or the register holds a beat, and a load's column beats until its operation has its pair (plan, section Tile buffers). The interface note states when an unload ends.
+     - bench runs ``conflicts`` (phases 20 to 25) and the s_tile order check in every run, both seen to fail on the RTL without the mend, and ``errors`` (phase 3, one-beat frames back to back at one every two cycles); the sign-off's bench and mutants
+   * - E2
+     - medium
+     - A backprojection frame cut among its samples left the last pair that it sent for each row group in view_rx's held register, so its set read the bank's earlier samples for those two channels (frame cut on its beat 65: word 13 of rows 0 to 7 and word 12 of rows 8 to 15).
+     - view_rx writes the held pair of each row group into the lower half of its word when the frame ends early, with the upper half masked by the macro's write mask, before the frame counts as received (plan, section Row banks).
+     - bench run ``errors`` (phases 20 and 21, cuts on eight beats, the last two read so that every row bank's masked upper half counts), seen to fail on the RTL without the mend and with one bank's mask stuck

@@ -386,17 +386,20 @@ The final revision has the same ports, pins, outline, macro placement, corridors
 
 Its chains hold 1,892 or 1,893 flops on ``clk`` and 822 on ``hclk``, so test patterns are made from the final revision's own netlist.
 
-Halt on frame error
--------------------
+Release 1.3
+-----------
 
-Release 1.3 adds the halt on frame error (Coffeeberry projector slice: interface, section Halt on frame error). For the chip:
+Release 1.3 adds the halt on frame error and mends the stream inputs in both revisions (Coffeeberry projector slice: interface, sections Halt on frame error and Conflicts and order). For the chip:
 
-- Registers: CTRL bit 3 (``halt_on_error``, RW, reset 0) and STATUS bit 5 (``halted``). ID reads 0x434211nn in the changed base and 0x434212nn in the final revision, against 0x434201nn and 0x434202nn in release 1.2. With ``halt_on_error`` = 0 the slice behaves as release 1.2.
-- The base revision takes the change in metal only: its cells, their places and the fill are release 1.2's, and 28 spare cells are wired in (plan, section Halt on frame error). The sign-off's frozen check compares the changed block with release 1.2's routed base: no cell added, removed, moved or resized.
-- Pins, pin order and outline are unchanged in both revisions. The changed base's LEF abstract is written from the changed block as before, and its pins are checked against release 1.2's by the frozen check and by our routed check.
-- Clock insertion of the changed base moves by at most 0.2 ps in the means (``make halt-clock-report``: clk 346.7 ps at SS and 200.4 ps at FF, hclk 182.8 and 98.2 ps), and the macro lead stays 0.5 to 11.0 ps at SS.
-- Timing views, SDC and SPEF of the changed base are written by ``make halt-views``; the SDC is the base's. The hclk chain holds 303 flops and clk chains 0 and 6 one more each (1,827 and 1,828), so test patterns are made from the changed netlist.
-- The final revision takes the change in its RTL and is laid out again by its own flow in the base's outline and pins.
+- Registers: CTRL bit 3 (``halt_on_error``, RW, reset 0) and STATUS bit 5 (``halted``). ID reads 0x434211nn in the base and 0x434212nn in the final revision, against 0x434201nn and 0x434202nn in release 1.2.
+- s_tile: ``s_tile_tready`` comes from one flop and stays low on a command beat until the previous tile operation has ended and the input register is empty, and on a load's column beats while the load waits for its pair. A second command behind an unload therefore waits at the port, and one-beat frames sent back to back are taken one every two cycles. A load into the free pair still takes its first column beat two idle cycles after its command beat.
+- s_view: a backprojection frame cut among its samples uses every sample that it delivered.
+- With ``halt_on_error`` = 0 and frames that follow these rules, the slice behaves as release 1.2.
+- Both revisions are laid out again in release 1.2's outline, macro placement, pin placement, corridors and grid, so the base revision's base layers change and release 1.2's base masks do not carry release 1.3. The base's 1,167 signal pins equal those of release 1.2's pin placement in layer, shape and place, and the final revision's 1,193 routed pin shapes equal the base's (``make final-check-routed``).
+- Every hand-off view of both revisions is new: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC (``make views``, ``make final-views``). The SDC files are unchanged.
+- Clock insertion stays inside the band that both revisions are built to (see Clocks). In the clean-checkout build of commit 24a1f1c (``make clock-report``) the register means at SS are 354.0 and 349.8 ps on ``clk`` and 182.6 and 182.4 ps on ``hclk`` (base and final), and at FF 201.6 and 206.1 ps and 96.8 and 102.2 ps. The balance stage now brings the ``hclk`` mean into the band, since routing had moved it 9.6 ps over. At SS the macros' clocks arrive from 0.7 ps after to 13.6 ps before their registers in the base, and 2.4 to 14.4 ps before them in the final revision.
+- Timing at sign-off: setup +8.6 ps at SS and hold +5.8 ps at FF in the base, setup +6.5 ps and hold +7.3 ps in the final revision (record run of commit 24a1f1c).
+- Scan: the base's clk chains hold 1,828 or 1,829 flops and its hclk chain 303, and the final revision's 1,894 or 1,895 and 824, so test patterns are made from each revision's new netlist.
 
 Estimates
 ---------

@@ -265,7 +265,7 @@ Conflicts and order
    * - Tile command and view set ready to start in the same cycle on one pair
      - The tile operation goes first.
    * - Two tile commands
-     - Executed one after the other in arrival order; the second command beat is taken when the first operation ends. A load ends with its last column beat. An unload ends once its last column has been read from the pair, when at most six of its beats are still to leave on m_tile.
+     - Executed one after the other in arrival order; the second command beat is taken when the first operation ends. A load ends with its last column beat. An unload ends once its last column has been read from the pair, when at most six of its beats are still to leave on m_tile. A frame that starts no operation (a reserved command, or a load with ``tlast`` on its command beat) ends with its command beat, and the command beat of the next frame can be taken in the second cycle after it, so that such frames sent back to back are taken one every two cycles.
    * - Performance counters read while a view set runs
      - A consistent copy from the last handshake is returned.
    * - Write to a reserved APERTURE address
@@ -396,7 +396,7 @@ The halt. ``halt_on_error`` reaches the core with the control image, as ``enable
 
 A frame that is counted while the core's copy is 0 sets no halt later, whatever is written afterwards. STATUS.``halted`` is taken into the status image at each handshake, as the other status bits are, so it reads the halt as it stood up to 10 ``hclk`` cycles before. CTRL.``halt_on_error`` reads the slave's bit, not the core's copy.
 
-The frame in which the error was counted keeps its place. An s_tile frame is counted in the ``clk`` cycle after the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing), two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. A frame that ends on its first or second sample beat while its half is still in use is counted once the half is free. To drop it, software asserts ``rst_n``, which also drops the banks' contents. A set that the halt holds has not started, so in the final revision it takes the APERTURE table and the ``aperture`` bit when it starts after the release, as every set does. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
+The frame in which the error was counted keeps its place. An s_tile frame is counted in the second ``clk`` cycle after the port takes the beat that shows the error: its command beat for a reserved operation or a misplaced ``tlast`` there, otherwise its last beat. An s_view frame is counted in the ``clk`` cycle after its last beat (the early ``tlast``, or the beat on which ``tlast`` was due when it is missing) leaves the input register, which is the second cycle after the port takes it or later. That is two or more ``clk`` cycles before its view set could start, so its own set never starts while the halt is set; it stays pending and starts once the halt is released and ``enable`` is 1. To drop it, software asserts ``rst_n``, which also drops the banks' contents. A frame that ends on its first or second sample beat while its half is still in use is counted once the half is free. A set that the halt holds has not started, so in the final revision it takes the APERTURE table and the ``aperture`` bit when it starts after the release, as every set does. ERR_FRAME still tells how many frames were damaged, and VIEWSETS how many sets completed.
 
 .. list-table:: Conflicts of the halt on frame error
    :header-rows: 1

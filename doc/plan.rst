@@ -188,6 +188,7 @@ The steps are set at SS. At FF a delay buffer adds about half of its SS delay, w
 Routing moves the branches apart again. On the routed base of release 1.1, geometry's two largest beat gates (240 registers each, spread over 76 x 92 um) arrived 31 ps after their tap's mean, where at the tree step the gate balance had found them more than 12 ps early and given each a delay buffer, and the register spread at SS with derates grew from 84 ps at the tree step to 115.5 ps. Two steps on the routed block, from commit 087300d on (release 1.2), take it back:
 
 - A balance stage (``flow/balance.tcl``) reads the extracted block at SS alone and swaps the threshold-voltage flavor (R, L or SL) of clock cells below the taps, gate copies and gate delay buffers included. The flavors of a cell share its footprint and pins, so no cell moves and no wire changes. Each register should arrive within a window centred between the mean late and mean early arrival, and each macro clock pin should lead the registers that drive its inputs by 1 to 14 ps. The window narrows from 84 to 70 ps. Each round keeps every swap that lowers the picoseconds outside by half a picosecond or more, as long as no two swaps share a sink.
+- The same stage then brings the ``hclk`` registers' mean (midway between early and late arrival at SS, as the clock report takes it) within 3 ps of 185 ps in the layout timer, by flavor swaps of the cells that every ``hclk`` register passes: the trunk's root, its trim buffers and the first buffer below them. Such a swap moves every register alike. ``hclk`` has no window balance, and its routed mean moves with the placement of the AHB-Lite slave: the base laid out again with the halt and the stream mends came out at 190.6 ps in the clock report, 9.6 ps over the 181 ps that both revisions are built to. The layout timer reads that mean about 4 ps later than the clock report, hence 185 ps. ``clk`` keeps the mean that its window balance leaves.
 - In the ECO stage, a macro whose clock buffer is already of the slowest flavor and still leads by more than 14 ps gets a smaller buffer that fits the same place, and its two nets are routed again. Its input net is a tree net, never a trunk net, and the clock report after the ECO measures that net's other registers again.
 - The ECO stage's repairs follow: slew, setup with a margin of 5 ps and hold with a margin of 8 ps. A swap that moves a branch earlier or later takes or gives setup on the paths that it captures or launches, and the setup repair mends what the balance costs. Setup and hold figures are slacks at SS and FF after the uncertainties and derates.
 

@@ -1,6 +1,8 @@
 Halt on frame error
 ===================
 
+The base now carries the halt in its RTL and is laid out again (run record: Stream inputs), so this stage is no longer built. Its files stand in ``eco/metal_halt`` and run at commit 2b01dad, under the paths named below.
+
 Release 1.3 adds the halt on frame error (plan, section Halt on frame error) to the base revision in metal only. ``flow/metal_halt.tcl`` rewires 28 spare cells on the routed, extracted base of release 1.2 and routes only the changed nets again. All stage runs below ran on the base that ``make`` builds from the committed flow, whose routed DEF is byte for byte release 1.2's (``eco/halt_start.sha256``, PASS start_digest). The sign-off run is the whole ``signoff run signoff/coffeeberry_halt.toml -j 4`` on the last stage run, without the record.
 
 The stage

@@ -349,3 +349,56 @@ Figures: setup +8.3 ps at SS (``s_view_tdata[64]`` into ``u_view_in.m_data[64]``
 The clean clone's commands took 140 minutes in all, of which 50 were spent waiting for the record run. The machine's memory in use, sampled each minute, peaked at 37.4 GB at 00:00 UTC, while this clone's two layouts, the record run's changed-base own checks and a working copy's layout ran side by side; during the final's sign-off, which ran alone, it peaked at 28.4 GB.
 
 ``runs/signoff.csv`` now holds the base's rows (unchanged, from the record run of commit dd57edb), the changed base's (new, from that run) and the final revision's (from this run). The release run, one clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of the commit that holds them, is still to be made; release 1.3 is not declared before it passes.
+
+Release 1.3: laid out again, the sign-off with the record
+---------------------------------------------------------
+
+Release 1.3 now carries the halt on frame error and the two mends of the stream inputs in the base RTL, and both revisions are laid out again (run record: Stream inputs). The metal-only record above is superseded: its configuration is no longer built, and its rows left ``runs/signoff.csv``.
+
+We cloned the repository at commit d8a0705 into a fresh folder, with ``build/`` a link to an empty folder and an empty home folder, and ran ``make signoff THREADS=8`` from 11:03 UTC. The two layouts took 15 minutes side by side (base +6.2 ps setup and +8.1 ps hold after the finish stage, final +5.2 and +8.2 ps, no router violation). The base's own clock report then failed the band:
+
+.. code-block:: text
+
+   hclk slow registers_mean_ps 190.6     (base; built to 181 ps within 7.5 ps)
+   hclk slow registers_mean_ps 191.0     (final)
+   own check failed: clock-report
+
+The tree step trims ``hclk`` with the placement's wire estimate, and routing had left its mean 9.6 ps over the band in the base and 10.0 ps in the final revision, against 182.7 and 179.9 ps in release 1.2. We stopped the run during the base's sign-off (its first eight checks had passed). Commit 24a1f1c makes the balance stage bring the ``hclk`` mean to 185 ps in the layout timer by flavor swaps of the cells that every ``hclk`` register passes (plan, section Clock trees). On a copy of that run's routed base the stage swapped one trim buffer (BUFx4 R to L, 193.2 to 185.3 ps in the layout timer), and the clock report read 182.6 ps at SS and 96.8 ps at FF, with setup and hold unchanged at +6.2 and +8.1 ps.
+
+We then cloned commit 24a1f1c the same way and ran ``make signoff THREADS=8`` from 11:45 UTC. The base's layout ended its finish stage after 8 minutes and the final revision's after 16, side by side, and the base's DEF equals that of the trial copy byte for byte. Base revision (``signoff/coffeeberry.toml``), 76 minutes, excerpt::
+
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  slack        42 of 42 items passed, 1484 s
+    PASS  ir           2 of 2 items passed, 2059 s
+    PASS  gatesim      24 of 24 items passed, 2556 s
+    PASS  drc          3 of 3 items passed, 3617 s
+    PASS  mutants      2 of 2 items passed, 3697 s
+            note: survivor 24 (all): rtl/row_bank.sv:50: bank[4].u_row_bank.write_lower stuck at 0
+            note: survivor 93 (control): rtl/tile_rx.sv:84: '!s_ready | !slice_ready' inverted in 's_valid & (!s_ready | !slice_ready)', in the logic of u_tile_rx.ready_kept
+    PASS  routing      6 of 6 items passed, 4581 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +8.6 ps (``u_datapath.g_merge[3].u_merge.base[1]`` to ``slot[1][23]``), hold +5.8 ps at FF (``g_merge[2].u_merge.entry[7][19]`` to ``entry[8][19]``), 260.03 mW, drop 1.97% (13.8 mV) on VDD, mutants 28 of 30 (19 of 20 in control), lines 99.5%. Our own checks passed: floorplan on the placed and routed block, clock report (every mean in the band), scan shift, four-state reset and both equivalence jobs.
+
+Final revision (``signoff/coffeeberry_final.toml``), 76 minutes, excerpt::
+
+    PASS  equiv        6 of 6 items passed, 316 s
+    PASS  frozen       3 of 3 items passed, 421 s
+    PASS  electrical   13 of 13 items passed, 1187 s
+    PASS  slack        42 of 42 items passed, 1192 s
+    PASS  gatesim      24 of 24 items passed, 2636 s
+    PASS  routing      6 of 6 items passed, 4491 s
+    PASS  drc          3 of 3 items passed, 4516 s
+    PASS  mutants      2 of 2 items passed, 4563 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS coffeeberry_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +6.5 ps (the port ``s_view_tdata[52]`` into ``u_view_in``), hold +7.3 ps at FF (a scan link from ``u_view_rx.group[0].pairs[1][3]`` into a merge accumulator), 263.35 mW, drop 1.98% (13.8 mV), mutants 28 of 30 (19 of 20 in control, with the same two survivors in the new logic as the base), lines 99.6%, frozen pins, pin order and outline unchanged. Our own checks passed, and ``make final-check-routed`` found the final revision's 1,193 pin shapes equal to the base's:
+
+.. code-block:: text
+
+   PASS pins_as_base       1193 pin shapes against 1193 of the base, differing: none
+
+The run ended at 15:16 UTC, 3 h 31 min after its start. The machine's memory in use peaked at 34.9 GB while a CI dry run of the same commit ran beside the final revision's sign-off at low priority (it passed in 43 minutes). ``runs/signoff.csv`` holds both revisions' figures from this run; the rows of the metal-only changed base left it with its configuration.

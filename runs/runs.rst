@@ -269,7 +269,43 @@ Every run is at full size. Setup is timed at the slow corner (SS, 0.63 V, 100 C)
      - none
      - 0
      - 139,982
+   * - 99b9f24 (halt and stream mends in the base RTL)
+     - 4
+     - final, base laid out again (record run of commit d8a0705, stopped after the base's own checks: hclk mean 190.6 ps at SS, outside its band)
+     - +6.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 132,835
+   * - final revision on 99b9f24 (patch)
+     - 4
+     - final (the same run; hclk mean 191.0 ps at SS)
+     - +5.2
+     - 0
+     - +8.2
+     - none
+     - 0
+     - not measured
+   * - 99b9f24 (halt and stream mends in the base RTL)
+     - 4
+     - final, hclk mean balanced (record run of commit 24a1f1c, clean checkout, 8 threads)
+     - +6.2
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 132,835
+   * - final revision on 99b9f24 (patch)
+     - 4
+     - final (the same run)
+     - +5.2
+     - 0
+     - +8.2
+     - none
+     - 0
+     - 139,700
 
 Cells of the final rows are the instances of the routed block other than fillers and taps (``make check-routed``, item ``slvt_share``), except where noted. The whole sign-off runs of these layouts are in ``second_signoff.rst`` and, from release 1.0 on, in ``release.rst``.
 
-Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``, ``clock_trunk.rst``, ``metal_halt.rst``.
+Records: ``trial_synthesis.rst``, ``first_bench.rst``, ``placement.rst``, ``mutants.rst``, ``route.rst``, ``first_signoff.rst``, ``power_grid.rst``, ``timing_closure.rst``, ``second_signoff.rst``, ``unit_placement.rst``, ``clock_tree.rst``, ``clean_signoff.rst``, ``final_revision.rst``, ``release.rst``, ``clock_trunk.rst``, ``metal_halt.rst``, ``stream_inputs.rst``.

@@ -4,13 +4,13 @@ Coffeeberry-PRJ is one slice of a CT reconstruction accelerator: a forward and b
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `make picture` and `make final-picture` on the release run's routed DEFs of commit 2b98704 drew the same picture byte for byte, since both revisions share outline, macros, pins and corridors, and so did `make picture`, run after the release run of commit 33ea0d6 on its build. `doc/units.png` shows the placed cells by unit.
+The picture is the routed base block of commit 0007c1d (`make picture PICTURE_DEF=build/flow/final/coffeeberry.def`): the 16 row banks across the north under the view pins, the four tile buffers at the south-east beside the tile pins on the east edge, the four M7 corridors kept for the chip's HBM buses (shaded, full die height), and the AHB-Lite, clock, reset and scan pins on the south edge. Standard cells, wires and the supply mesh are not drawn, and the columns of tap cells show as thin vertical lines. `make picture` and `make final-picture` on the release run's routed DEFs of commit 2b98704 drew the same picture byte for byte, since both revisions share outline, macros, pins and corridors, and so did `make picture`, run after the release run of commit 33ea0d6 on its build, and on the routed base of commit 24a1f1c, laid out again with release 1.3, in a working copy whose DEF equals that of the record run byte for byte. `doc/units.png` shows the placed cells by unit.
 
-**Status. Release 1.2 is commit 33ea0d6, and both revisions are signed off in it.** One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included). Our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.2: the release run). Against release 1.0, release 1.2 adds spare cells for metal-only changes to both revisions and one clock structure for both: a trunk built from the floorplan and balanced again on the routed block, so that the final revision can replace the base at the chip's top at the same clock insertion (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). Release 1.1 (commit b9a03ef) had the spares and the trunk without the balance and missed three clock figures of release 1.0. Each release is still built by its own commit. Release 1.3 (halt on frame error, below) has its record: the base, the changed base and the final revision with the change each passed their whole sign-off with it, and its release run is still to be made.
+**Status. Release 1.2 is commit 33ea0d6, and both revisions are signed off in it.** One clean-checkout `make signoff THREADS=8 SIGNOFF_FLAGS=--release` of that commit ended in SIGNOFF PASS with the release bars on the base revision (29 checks passed, the record included) and on the final revision (30, frozen pins, pin order and outline included). Our own checks passed on both, and the final revision's 1,193 pin shapes equal the base's (run record of the releases, section Release 1.2: the release run). Against release 1.0, release 1.2 adds spare cells for metal-only changes to both revisions and one clock structure for both: a trunk built from the floorplan and balanced again on the routed block, so that the final revision can replace the base at the chip's top at the same clock insertion (plan, sections Spare cells and Clock trees; record: Spare cells and common clock trunk). Release 1.1 (commit b9a03ef) had the spares and the trunk without the balance and missed three clock figures of release 1.0. Each release is still built by its own commit. Release 1.3 (halt on frame error and two mends of the stream inputs, below) lays both revisions out again and has its record from the clean-checkout run of commit 24a1f1c; its release run is still to be made.
 
 ## Targets and results
 
-The base RTL is frozen at commit 4c1b5d1. The figures come from the release run of commit 33ea0d6 (166.0 minutes for both revisions, machine memory in use at most 27.7 GB), unless a row names another run. They equal those of the clean-checkout sign-off with the record of commit 087300d, whose flow release 1.2 has and whose figures `runs/signoff.csv` holds.
+The base RTL was frozen at commit 4c1b5d1 and has since taken release 1.3's changes, whose figures are in its section below. The table gives release 1.2's figures, from the release run of commit 33ea0d6 (166.0 minutes for both revisions, machine memory in use at most 27.7 GB), unless a row names another run. They equal those of the clean-checkout sign-off with the record of commit 087300d, whose flow release 1.2 has. `runs/signoff.csv` now holds release 1.3's record.
 
 | target | specification | base revision | final revision |
 |---|---|---|---|
@@ -49,26 +49,28 @@ The three releases, each from its own release run:
 | hold buffers, base / final | 4,467 / 7,622 | 5,195 / 4,928 | 4,074 / 3,986 |
 | spare cells | none | 2,832 | 2,832 |
 
-## Release 1.3 in progress: halt on frame error
+## Release 1.3 in progress: halt on frame error and stream inputs
 
-Release 1.3 adds a halt on frame error: with CTRL bit 3 (`halt_on_error`) set, a frame that ERR_FRAME counts stops the slice from starting view sets until software clears it, and STATUS bit 5 (`halted`) shows the halt. ID reads 0x434211nn in the changed base and 0x434212nn in the final revision (interface note, section Halt on frame error). The base revision's base layers are fixed since release 1.2, so the base takes the change in metal only: `make halt-finish` checks that the routed base is release 1.2's (its DEF against `eco/halt_start.sha256`) and rewires 28 spare cells on it, and the final revision takes the change in its RTL and is laid out again by its own flow (plan, section Halt on frame error; run record: Halt on frame error). Release 1.2 is still built by its own commit.
+Release 1.3 adds a halt on frame error: with CTRL bit 3 (`halt_on_error`) set, a frame that ERR_FRAME counts stops the slice from starting view sets until software clears it, and STATUS bit 5 (`halted`) shows the halt. ID reads 0x434211nn in the base and 0x434212nn in the final revision (interface note, section Halt on frame error). It also mends two faults of the stream inputs that release 1.2 has in both revisions: s_tile took up to two beats ahead of the tile unit, so the order of tile operations and view sets, ERR_FRAME and the halt followed the input register instead of the port, and a backprojection frame cut among its samples lost the last channel pair that it sent for each row group (design review rows E1 and E2, run record: Stream inputs). Both changes are in the base RTL, and both revisions are laid out again from it in release 1.2's outline, macro placement and pin placement, so the base revision's base layers change. The metal-only change that first carried the halt on release 1.2's routed base is no longer built; its patch, start digest, stage and sign-off configuration stand in `eco/metal_halt` and run at commit 2b01dad.
 
-The record is written, the release run is not made yet. The clean-checkout `make signoff THREADS=8` of commit dd57edb gave SIGNOFF PASS with the record on the base (28 checks, figures equal to release 1.2's) and on the changed base (29); its final revision failed the electrical check in a sign-off subset (an input port without a buffer), so the run was stopped before the final's sign-off. Commit b18e264 puts such buffers back, leaves both base DEFs unchanged byte for byte, and the final revision's whole sign-off from a clean checkout of it gave SIGNOFF PASS with the record (29 checks, the electrical check included) (run record of the releases, section Release 1.3: the sign-off with the record).
+The record is written for both revisions, the release run is not made yet. We cloned commit 24a1f1c into a fresh folder with an empty `build/` and an empty HOME and ran `make signoff THREADS=8`: both layouts side by side, then each revision's own checks and its whole sign-off with `--record`, one at a time. The base gave SIGNOFF PASS (28 checks) and the final revision SIGNOFF PASS (29 checks, frozen pins, pin order and outline included), and our own checks passed on both (run record of the releases, section Release 1.3: laid out again). An earlier run of commit d8a0705 was stopped after the base's own checks, since the clock report put the `hclk` means of both revisions 9.6 and 10.0 ps over their band; commit 24a1f1c balances that mean after routing (plan, section Clock trees).
 
-| figure | base, release 1.2 (33ea0d6) | changed base (record run of dd57edb) | final, release 1.2 (33ea0d6) | final with the change (record run of b18e264) |
+| figure | base, release 1.2 (33ea0d6) | base, release 1.3 (record run of 24a1f1c) | final, release 1.2 (33ea0d6) | final, release 1.3 (record run of 24a1f1c) |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks, record written | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks, record written |
-| cells added, removed, moved, resized | | 0, 0, 0, 0 (frozen base layers, pins, pin order, outline) | | laid out again in the base outline; 1,193 pin shapes equal to the base's |
-| nets rerouted | | 87: the change's 84 and 3 neighbours that the router moved | | |
-| setup at SS, hold at FF | +6.8 ps, +6.3 ps | +9.0 ps, +6.3 ps | +9.3 ps, +2.8 ps | +8.3 ps, +6.1 ps |
-| static drop VDD, power | 1.98%, 260.0 mW | 1.98%, 260.0 mW | 1.98%, 263.6 mW | 1.98%, 262.8 mW |
-| mutants (control), lines | 28 of 30 (19 of 20), 99.5% | 29 of 30 (19 of 20), 99.5% | 29 of 30 (19 of 20), 99.6% | 29 of 30 (19 of 20), 99.6% |
-| clock means at SS (clk, hclk), macro lead at SS | 346.5 ps, 182.7 ps; 0.5 to 11.0 ps | 346.7 ps, 182.8 ps; 0.5 to 11.0 ps | 353.7 ps, 179.9 ps; 2.3 to 10.9 ps | 356.7 ps, 184.6 ps; 0.6 to 14.0 ps |
-| clk registers at SS with derates | 311.8 to 383.6 ps (71.7) | 71.9 ps of spread | 316.6 to 389.6 ps (73.0) | 321.6 to 392.5 ps (70.9) |
-| scan chains | 15 clk of 1,826 to 1,827, hclk 301 | clk chains 0 and 6 one flop longer, hclk 303 | clk 1,892 to 1,893, hclk 822 | clk 1,892 to 1,893, hclk 824 |
-| synthesized cells, routed cells, SLVT share | 111,751; 131,654; 7.9% | the base's cells, 28 spares taken | 124,502; 145,358; 8.6% | 119,961; 139,982; 10.7% |
+| whole sign-off | SIGNOFF PASS, 29 checks (release run) | SIGNOFF PASS, 28 checks, record written | SIGNOFF PASS, 30 checks (release run) | SIGNOFF PASS, 29 checks, record written |
+| setup at SS, hold at FF | +6.8 ps, +6.3 ps | +8.6 ps (merge accumulator), +5.8 ps (merge accumulator) | +9.3 ps, +2.8 ps | +6.5 ps (port `s_view_tdata[52]`), +7.3 ps (a scan link into a merge accumulator) |
+| setup and hold in the flow (finish stage, extracted) | +5.2 ps, +8.2 ps | +6.2 ps, +8.1 ps | +4.9 ps, +7.2 ps | +5.2 ps, +8.2 ps |
+| static drop VDD, power | 1.98%, 260.0 mW | 1.97%, 260.0 mW | 1.98%, 263.6 mW | 1.98%, 263.4 mW |
+| mutants (control), lines | 28 of 30 (19 of 20), 99.5% | 28 of 30 (19 of 20) in the record run, 29 of 30 (20 of 20) with the bench of 6b14ff8; 99.5% | 29 of 30 (19 of 20), 99.6% | 28 of 30 (19 of 20) in the record run, 29 of 30 (20 of 20) with the bench of 6b14ff8; 99.6% |
+| clock means at SS (clk, hclk), macro lead at SS | 346.5 ps, 182.7 ps; 0.5 to 11.0 ps | 354.0 ps, 182.6 ps; 0.7 ps after to 13.6 ps before | 353.7 ps, 179.9 ps; 2.3 to 10.9 ps | 349.8 ps, 182.4 ps; 2.4 to 14.4 ps |
+| clock means at FF (clk, hclk) | 200.2 ps, 98.1 ps | 201.6 ps, 96.8 ps | 198.2 ps, 100.0 ps | 206.1 ps, 102.2 ps |
+| clk register spread at SS with derates | 71.7 ps | 76.9 ps | 73.0 ps | 75.2 ps |
+| hold buffers (tree stage and ECO) | 4,074 | 3,651 | 3,986 | 4,178 |
+| scan chains | 15 clk of 1,826 to 1,827, hclk 301 | 15 clk of 1,828 to 1,829, hclk 303 | clk 1,892 to 1,893, hclk 822 | 15 clk of 1,894 to 1,895, hclk 824 |
+| synthesized cells, routed cells, SLVT share | 111,751; 131,654; 7.9% | 114,062; 132,835; 7.8% | 124,502; 145,358; 8.6% | 119,912; 139,700; 11.1% |
+| pins | | 1,167 signal pins equal to release 1.2's | | 1,193 pin shapes equal to the base's |
 
-The changed base's figures are the record run's, which equal those of the stage run's sign-off in the run record. The final's clock and cell figures come from our own checks in the clean clone of commit b18e264, its sign-off figures from its whole run there.
+The base's signal pins were compared one by one with those that release 1.2's pin stage places (commit 33ea0d6 built to that stage in a working copy); the supply pins come later, with the grid. The final revision's pins are compared with the base's by `make final-check-routed`.
 
 ## Building
 
@@ -83,14 +85,12 @@ The changed base's figures are the record run's, which equal those of the stage 
     make equiv equiv-final  # synthesized netlist against the RTL, final netlist against the synthesized one
     make scan-check       # shift through every chain of the final netlist
     make reset-check      # four-state simulation: no control output unknown after reset
-    make final-TARGET     # any target on the final revision, built from eco/halt.patch and eco/final.patch in build/final
-    make halt-finish      # the halt on frame error in metal only: eco/halt.patch in build/halt/src, flow/metal_halt.tcl on the routed base
-    make halt-TARGET      # any target on the changed base (gds, views, check-routed, clock-report, scan-check, equiv, equiv-signoff)
+    make final-TARGET     # any target on the final revision, built from eco/final.patch in build/final
     make signoff          # both revisions from a clean checkout, own checks, then each whole sign-off run
     make signoff SIGNOFF_FLAGS=--release  # the same with the release bars on both whole runs
     make ci               # what CI runs (the test command): both revisions side by side
 
-Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, the metal-only stage about 4, its own checks about 15 and its whole sign-off run 60 to 80 minutes, and `make ci` 25 to 40 minutes.
+Each layout stage reads the previous stage's database and reruns only when the content of its inputs changes. Results go to `build/`, which is kept out of the repository. On this machine a revision's flow takes about 10 minutes, its own checks about 15 and its whole sign-off run 60 to 80 minutes, and `make ci` 25 to 40 minutes.
 
 ## Tools
 
@@ -103,7 +103,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 | `rtl/` | SystemVerilog of the base revision, one module per file |
 | `tb/` | top-level testbench, four-state reset and scan-shift benches, simulation models of the two macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `eco/` | the halt on frame error (`halt.patch`) and the final revision (`final.patch`, applied after it): patches of the RTL, model, testbench and vectors on the base; the digest of the routed base that the metal-only change starts from |
+| `eco/` | the final revision (`final.patch`): a patch of the RTL, model, testbench and vectors on the base; in `eco/metal_halt`, the metal-only change of the halt on frame error, outside the build (it runs at commit 2b01dad) |
 | `flow/` | constraints by mode, the layout stages and the frozen outline, macro and pin placement |
 | `tools/` | everything specific to the four team tools |
 | `scripts/` | own checks (floorplan, corridor, pin and scan targets, clock report, cell count, pictures) |
@@ -115,7 +115,7 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 
 Closed:
 
-- Halt on frame error (release 1.3, record written, release run not yet made): specified in the interface note with its conflicts and resets, reviewed (design review rows H1 to H11), patch `eco/halt.patch` with RTL, model, vectors and bench, and a metal-only stage (`make halt-finish`) that starts only from release 1.2's routed base, rewires 28 spares, adds, removes, moves and resizes no cell, and keeps pins, pin order and outline (sign-off frozen check). Our routed, scan, reset, clock-band, LEF-pin and equivalence checks pass on the changed base, and the final revision's patch is rebased on it. Whole sign-offs with the record: base and changed base SIGNOFF PASS in the clean-checkout run of commit dd57edb, the final revision with the change SIGNOFF PASS in that of commit b18e264, which puts back an input port's buffer that setup repair had taken out in the final revision (plan, section Floorplan; design review row H11) and leaves both base DEFs unchanged byte for byte (run record of the releases, section Release 1.3: the sign-off with the record).
+- Release 1.3 in the RTL of both revisions, record written, release run not yet made: the halt on frame error (interface note with its conflicts and resets, design review rows H1 to H11) and the two mends of the stream inputs (design review rows E1 and E2): `s_tile_tready` from one flop that holds a command beat until the previous operation has ended and a load's column beats until its pair is free, and the masked write of the last pair of each row group when a frame is cut among its samples. Each mend has a bench case that fails on the RTL without it, and the two mutants that survived the first bench in the new logic are caught by two further cases. Both revisions are laid out again in release 1.2's outline, macro placement and pin placement, and both passed their whole sign-off with the record and our own checks in the clean-checkout run of commit 24a1f1c (run record of the releases, section Release 1.3: laid out again; run record: Stream inputs). The metal-only route of the halt is kept in `eco/metal_halt` and runs at commit 2b01dad.
 - Specification (doc/plan.rst, doc/interface.rst) and design review (doc/design_review.rst): rows R1 to R11, S1 to S4 and D1 to D2 for the base, F1 to F6 for the final revision, C1 to C10 for the spare cells and the common clock structure, and C11 to C19 for the clock balance after routing, each with its test or run.
 - RTL freeze at commit 4c1b5d1 with `LANES` = 4. The outline (core 268.92 x 206.82 um, die 273.24 x 211.14 um), macro placement and pin placement are fixed in `flow/`, and the locked limits hold the outline as a goal.
 - Release 1.2 at commit 33ea0d6: one clean-checkout `make signoff` with `SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars on both configurations, the record check included, and our own checks passed on both (run record of the releases, section Release 1.2: the release run). The record came from the clean-checkout sign-off of commit 087300d, which has the same flow. Releases 1.0 (commit 2b98704) and 1.1 (commit b9a03ef) passed their own release runs in the same way.
@@ -127,20 +127,22 @@ Closed:
 - Equivalence: the synthesized netlist equals the RTL, and the final netlist equals the synthesized one by a paired and a free-register job, with the spares left out of the compared copy. The failing cases must find a difference: an inverted register gives exit 1, an inverted output gives exit 1 on the free job (the paired job answers 2).
 - Placement by unit: `make unit-picture` draws the placed cells by unit (`doc/units.png`). Region guides for the merge accumulators and for geometry were tried and made timing worse, so the flow uses none (record: Placement by unit and placement guides).
 - Hand-off views of each revision by `make views` and `make final-views`: GDS, LEF abstract (the M7 corridors left open), Liberty at SS and at FF written in sessions of their own from an SDC without the port driving cell, SDC, SPEF, netlist and DEF. Integration notes in doc/integration.rst.
-- CI (`.ci/run`, 25 to 40 minutes; dry runs of commits 242c709, f04f232 and 8a29c27 from a fresh clone with an empty HOME passed in 27.5, 37.5 and 38.2 minutes): the halt patch's synthesis equivalence, vectors, reset check, bench, mutants and coverage beside both revisions; once the base is routed, the start digest's failing case, the metal-only stage with its slack and DRC gate (the start digest proved), the sign-off's equivalence of the changed netlist, its routed and scan checks; and both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band.
+- CI (`.ci/run`, 25 to 45 minutes; dry runs of commits 8a29c27 and 24a1f1c from a fresh clone with an empty HOME passed in 38.2 and 43 minutes, the second at low priority beside the final revision's whole sign-off): both revisions side by side, each with vectors, reset check, bench, mutants and coverage through sign-off, synthesis equivalence, the flow through detailed routing, the clock balance and the ECO with the slack and DRC gate, final-netlist equivalence, placed and routed floorplan checks, scan check and `signoff run --early`, each failing case included, then the final revision's pins against the base's, and the failing case of the clock insertion band. The later commits change the bench, whose sign-off subset (bench, mutants, coverage) passed on both revisions at commit 6b14ff8, and documents.
 
 Open:
 
-- Release 1.3 is not declared: its release run, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of the three configurations, is not made yet. The record in `runs/signoff.csv` comes from two clean-checkout runs, since the first (commit dd57edb) was stopped after the changed base when its final revision failed the electrical check; the base's and the changed base's DEFs are the same in both. In that run the changed base's routed check stopped on a netlist that its own checks had not yet built (fixed in commit 26c1b7d and passed after it in a working copy); the release run is the first clean-checkout run with that fix.
-- The final revision with the change lies in the clock band with less room than release 1.2's: its clk means are 356.7 ps at SS and 204.3 ps at FF against 352 and 200 ps ± 7.5 (commit b18e264), after a fix of the tree step's trim (with the trim as before, 365.2 and 208.8 ps, outside). At FF one macro is clocked 3.9 ps after its registers (the base: 1.2 ps after); the lead at SS, which the balance aims at, is 0.6 to 14.0 ps.
-- The metal-only change reroutes 87 nets: the 84 that it changes and 3 neighbours that the detailed router moved. Keeping every other wire fixed was not tried.
-- Our own equivalence jobs cannot pair the changed base's netlist with the synthesis of the patch, whose clock gates synthesis merges otherwise. The sign-off's equivalence check proves that pair, and CI runs it; our own jobs prove the patch's synthesis equal to its RTL.
+- Release 1.3 is not declared: its release run, one clean-checkout `make signoff SIGNOFF_FLAGS=--release` of both revisions, is not made yet. The record in `runs/signoff.csv` comes from the clean-checkout run of commit 24a1f1c, whose whole sign-offs ran the bench before commit 6b14ff8 added the cases for two mutant survivors; the release run will be the first whole sign-off with them.
+- The base revision's base layers change in release 1.3, since both revisions are laid out again; release 1.2's base masks do not carry it. A metal-only change on release 1.2's routed base was made for the halt alone (commit 2b01dad); the masked write of the cut-frame mend drives 256 mask pins in each row group from new flops, which was not attempted in metal.
+- The s_tile input register's skid stage (257 flops) never fills now that tile_rx holds the port; it stays as a guard of its own ready rule. One-beat s_tile frames back to back are taken one every two cycles, against one a cycle in release 1.2.
+- ID is unchanged by the stream mends (0x434211nn and 0x434212nn, as for the halt alone), so software cannot tell a slice with the mends from the metal-only changed base of commit 2b01dad, which was never released.
+- At SS one macro's clock arrives 0.7 ps after its registers in release 1.3's base (0.5 to 11.0 ps before in release 1.2), and at FF one macro 2.2 ps after in the final revision. The balance aims at 1 to 14 ps before at SS and does not gate the lead.
+- The final revision's clk mean at FF is 206.1 ps against the band's 200 ps within 7.5 ps, so 1.4 ps of room, in the record run of commit 24a1f1c (354.0 and 201.6 ps in the base).
 - Hold at FF is thin in release 1.2's final revision: +2.8 ps at sign-off on the view stream's input `s_view_tlast`, where the layout timer reads +7.7 ps. The sign-off's fast session counts the input delays from a register pin whose clock arrives 4.4 ps before the pin that the layout's two-corner session takes, and the ECO's 8 ps hold margin covers only the difference of the extractions. Register-to-register ends keep at least 6.6 ps. Timing the ECO's hold repair against the fast corner's own reference pin is not done, since it changes the flow and needs a sign-off with the record and a release run of its own (record: Spare cells and common clock trunk, section Hold at sign-off after the balance). The fast timing view, written without the driving cell, carries a hold requirement of up to 3.3 ps on the view inputs (integration notes, section Port budgets). With the halt on frame error (commit b18e264) the final revision's hold at FF is +6.1 ps at sign-off (`ahb_haddr[6]` into `u_ahb_regs.aperture_index[4]`, again a port input); its hold repair is unchanged.
 - CI runs no electrical check on the routed layouts, so an input port left without its buffer, as in the final revision of commit dd57edb, shows only in a whole sign-off or its electrical subset.
-- Size: the base has 111,751 synthesized cells against the planned 78,000 with `LANES` = 4, 1.6% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 124,502 cells, 11.4% more than the base against the specification's estimate of 8%, and about 13% above that capacity. `LANES` stays 4 in both.
+- Size: the base has 114,062 synthesized cells in release 1.3 (111,751 in release 1.2) against the planned 78,000 with `LANES` = 4, 3.7% above the single-level sign-off capacity of about 110,000 cells; the 16 merge accumulators (39,000 cells) and geometry (13,000) do not scale with `LANES`. The final revision has 119,912 cells, 5.1% more than the base against the specification's estimate of 8%, and about 9% above that capacity. `LANES` stays 4 in both.
 - The macros have no layout in the kit and are empty in the GDS, and their views are typical-only models, so power, IR drop and the macro timing are estimates.
 - The limits' macro power (2 mW a row bank, 3 mW a tile buffer) is added by the sign-off to the power that the macros' Liberty models give at the workload, so each row bank counts 10.2 mW in the drop, about five times the specification's 2 mW. The drop passes with it.
 - Forward projection at row steps below 0.5 needs two passes per column, and the view-set interval is then 2,054 cycles (bench `forward_steps`, PERF_VIEWSET alike), 1.87 times the specification's target of 1,100 cycles. For the bench scanner this starts at plane pitches under 0.347 mm; at 0.5 mm the row step runs from 0.720 to 0.988 over a field of view of 93.5 mm radius. With `LANES` = 4 two passes cover every smaller pitch. The host accepts the longer interval, and the sign-off goal covers only the one-pass figure.
 - A hold path between clock branches of different cell flavors has no margin beyond the kit's views and the derates (design review, row C13).
-- Mutant survivors: three in the base and two in the final revision, all in base logic, are argued to be unobservable within the specification (run record: Mutants); no test kills them.
+- Mutant survivors: in the sign-off subset of commit 6b14ff8 one survives in each revision, bit 17 of the op delay line in `u_datapath.late` stuck at 0, which is argued to be unobservable within the specification (run record: Mutants); no test kills it.
 - The final revision's bench accepts either revision's identification and CTRL read-back in its base phases and checks the final values in its own phases. Its hresetn sweep is argued, not observed, to hit each hclk cycle of a transfer, since the bench cannot see the handshake, and the host's table rule is tested in its determinate case only.
